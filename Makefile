@@ -50,7 +50,7 @@ $(STAMP_DIR)/scan.hash: FORCE
 	@STAGE_SETTINGS="THREADS" $(STAGE_HASH) $@ flow/scan_stitch.tcl flow/clock_trace.tcl $(FLOW_COMMON)
 
 $(STAMP_DIR)/place.hash: FORCE
-	@STAGE_SETTINGS="THREADS" $(STAGE_HASH) $@ flow/detail_place.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	@STAGE_SETTINGS="THREADS" $(STAGE_HASH) $@ flow/detail_place.tcl flow/free_test_pins.tcl $(CONSTRAINTS) $(FLOW_COMMON)
 
 $(BUILD_DIR)/synth.v: $(STAMP_DIR)/synth.hash
 	mkdir -p $(LOG_DIR)
@@ -163,7 +163,7 @@ global-route: $(BUILD_DIR)/global_route.odb
 detail-route: $(BUILD_DIR)/detail_route.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
-PNR_COMMON := flow/corners.tcl flow/settings.tcl flow/stage_report.tcl
+PNR_COMMON := flow/corners.tcl flow/settings.tcl flow/stage_report.tcl flow/free_test_pins.tcl
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/wire_parasitics.tcl $(PNR_COMMON) $(CONSTRAINTS)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/cts.log
@@ -192,4 +192,27 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.py
 route-picture: $(BUILD_DIR)/final.odb flow/route_picture.py
 	$(PYTHON_EXE) flow/route_picture.py 2>&1 | tee $(LOG_DIR)/route_picture.log
 
-handoff: gds final-reports route-picture
+# Liberty, SDF and SDC of every mode, one corner a session
+VIEW_MODES := mode_a mode_b shift
+VIEW_CORNERS := slow fast
+.PHONY: views
+views: $(BUILD_DIR)/views/views.done
+
+$(BUILD_DIR)/views/views.done: $(BUILD_DIR)/final.odb flow/views.tcl $(CONSTRAINTS)
+	mkdir -p $(BUILD_DIR)/views
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$${mode}_$$corner.log || exit 1; \
+	  done; \
+	done
+	touch $@
+
+handoff: gds final-reports route-picture views
+
+# Full sign-off: the layout from this checkout, the command, then the own checks
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+signoff: handoff
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
+	$(MAKE) checks CHECKS_DB=$(BUILD_DIR)/final.odb || status=1; \
+	exit $$status

@@ -16,17 +16,15 @@ foreach {chain clock} $chain_clocks {
   set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
 }
 
+# Bound the scan enable in shift like an asynchronous input
+# The tester changes scan_enable only while every shift clock is quiet, at
+# least one shift period ahead of the next clk_scan, clk_tod, clk_prx or
+# pclk edge, and the four clocks have no phase relation to each other. So
+# only its own wire and buffer delay is bounded, to every chain alike, and
+# hold has no meaning for it. It is launched on clk_core with no delay so
+# that the timer does not leave its endpoints unclocked.
 if {$mode eq "shift"} {
-  set outside [at_mean_arrival clk_core]
-  set half [expr {0.5 * [get_property [get_clocks clk_core] period]}]
-  set_input_delay {*}$outside -max $half [get_ports scan_enable]
-  set_input_delay {*}$outside -min 0.0 [get_ports scan_enable]
-
-  # Bound the scan enable into the chains of the other clocks
-  # The tester pulses clk_tod, clk_prx and pclk at their own ports, at a
-  # phase to clk_scan that the timer does not know, and changes the enable
-  # only between pulses, so only its wire and buffer delay is bounded.
-  set other_chain_clocks [get_clocks {clk_tod clk_prx pclk}]
-  set_max_delay 888.8 -ignore_clock_latency -from [get_ports scan_enable] -to $other_chain_clocks
-  set_false_path -hold -from [get_ports scan_enable] -to $other_chain_clocks
+  set_input_delay 0.0 -clock clk_core [get_ports scan_enable]
+  set_max_delay 888.8 -ignore_clock_latency -from [get_ports scan_enable]
+  set_false_path -hold -from [get_ports scan_enable]
 }

@@ -73,7 +73,8 @@ except where the table says otherwise.
    * - ``scan_enable``
      - in
      - 1
-     - 1 shifts the scan chains, 0 captures
+     - 1 shifts the scan chains, 0 captures; change it only while every shift clock
+       is quiet, at least one shift period before the next clock edge
    * - ``scan_in``
      - in
      - 19
@@ -81,7 +82,8 @@ except where the table says otherwise.
    * - ``scan_out``
      - out
      - 19
-     - chain outputs, same order; 0 in the RTL, driven by the chains after scan insertion
+     - chain outputs, same order; 0 whenever ``test_mode`` is 0, the last flip-flop of
+       each chain when it is 1
 
 .. list-table:: Data ports (``N`` is the PHY index 0 to 3)
    :header-rows: 1

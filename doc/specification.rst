@@ -585,7 +585,15 @@ location within one clock domain: 16 chains in clk_core, shifted on
 ``clk_scan`` through the scan mux, and one each in clk_tod, clk_prx and pclk,
 shifted on their own ports. No chain ends on the first stage of a
 synchronizer. The asynchronous-clear flip-flops of the clock mux and of the
-reset synchronizers are off the chains.
+reset synchronizers are off the chains. Each scan output is the AND of its chain's last
+flip-flop and ``test_mode``, so it reads 0 outside scan test, as the RTL ties
+it.
+
+In shift, ``scan_enable`` is bounded like an asynchronous input: at most
+888.8 ps from the port to every scan-enable pin, with no hold check. The
+tester must change it only while every shift clock is quiet, at least one
+shift period ahead of the next edge of ``clk_scan``, ``clk_tod``, ``clk_prx``
+or ``pclk``.
 
 Floorplan
 ---------
@@ -638,3 +646,10 @@ ps for the trunk and 130 ps for branches and leaves, against the targets of
 350 ps insertion and 80 ps skew over all sinks below the mux output. SRAM
 clock pins are scheduled about 40 ps ahead of the flip-flop mean, because the
 SRAMs need 50 ps of hold on every input and the read path gains the same time.
+
+Registers with a load enable hold their value through a multiplexer on D,
+and synthesis infers no clock gates. Every sink below the mux output is then
+a flip-flop or an SRAM clock pin, and no gated branch has to be balanced
+against the rest of the tree. A trial with 41 inferred gates gave 197 to 267
+ps of skew, since the tree builder clocked the gates on a tree of their own
+and padded both trees with delay chains (``runs/routed_trial.rst``).

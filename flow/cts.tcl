@@ -26,17 +26,19 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clock_pins] SRAM clock pins held off the tree"
 
-# Swap the clock gates to a strong SLVT gate
-# Synthesis maps them to ICGx1 RVT, which is slow on a clock path.
-set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
-set gate_count 0
+# Swap the clock mux cells to SLVT
+# The wrappers instantiate RVT NAND2 cells. The same cells in SLVT take
+# about a third off the mux delay, and their rise and fall stay matched,
+# since each edge passes two rising and two falling stages.
+set mux_count 0
 foreach inst [$block getInsts] {
-  if {[string match ICG*_ASAP7_75t_* [[$inst getMaster] getName]]} {
-    $inst swapMaster $gate_master
-    incr gate_count
+  set master_name [[$inst getMaster] getName]
+  if {[string match u_clock_reset.* [$inst getName]] && [string match NAND2*_ASAP7_75t_R $master_name]} {
+    $inst swapMaster [$db findMaster [string map {_75t_R _75t_SL} $master_name]]
+    incr mux_count
   }
 }
-puts "cts: $gate_count clock gates swapped to ICGx4_ASAP7_75t_SL"
+puts "cts: $mux_count clock mux cells swapped to SLVT"
 
 # Put a root buffer right beside the mux output
 # The mux ends in a NAND2x1p5, which is too weak to drive the tree's first
@@ -66,7 +68,7 @@ puts "cts: root buffer clock_root drives [llength $root_loads] clock pins"
 # The root sits in the middle of the south edge, so the tree's first
 # levels form the trunk to one tap in each quadrant.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
-  -sink_clustering_enable -apply_ndr none
+  -apply_ndr none -repair_clock_nets
 
 # Take a buffer out and join its loads to its input net
 proc remove_clock_buffer {inst} {
@@ -108,16 +110,42 @@ foreach port_name {clk_pll_a clk_pll_b} {
   puts "cts: $removed tree buffers taken off $port_name"
 }
 
-# Give each SRAM its own clock buffer, fed two levels above the leaves
-# The buffer matches the leaf buffer's delay from one level higher, so the
-# SRAM clock runs one leaf delay, about 40 ps, ahead of the flip-flops for
-# its 50 ps input hold. Only leaves ahead of every clock gate serve, since
-# the SRAMs run free.
-set leaf_buffers {}
-foreach iterm [core_clock_sinks 0] {
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    dict set leaf_buffers [[$driver getInst] getName] [$driver getInst]
+# Time the tree as built, before the SRAMs join it
+set ::clock_tree_built 1
+read_sdc constraints/mode_a.sdc
+estimate_parasitics -placement
+
+# Find the flip-flops' mean clock arrival from every tenth sink
+report_worst_slack -max -digits 1
+set sinks [core_clock_sinks]
+set sum 0.0
+set count 0
+for {set index 0} {$index < [llength $sinks]} {incr index 10} {
+  set iterm [lindex $sinks $index]
+  set arrival [clock_rise_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+  if {$arrival ne ""} {
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+}
+if {$count == 0} {
+  error "cts: no clock arrival found at the sampled sinks"
+}
+set flop_mean [expr {$sum / $count}]
+
+# Give each SRAM its own clock buffer, fed from the tree node that puts it
+# about 40 ps ahead of the flip-flop mean
+# The SRAMs need 50 ps of hold on every input, and the read path gains the
+# same time. The buffer's own delay is taken as 20 ps. Only tree buffers
+# within 50 um of the SRAM's clock pin are candidates.
+set sram_target [expr {$flop_mean - 40.0}]
+set buffer_delay 20.0
+set reach [expr {50 * $dbu}]
+puts [format "cts: flip-flop mean clock arrival %.1f ps, SRAM target %.1f ps" $flop_mean $sram_target]
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    lappend tree_buffers $inst
   }
 }
 set sram_index 0
@@ -125,21 +153,28 @@ foreach iterm $sram_clock_pins {
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set nearest ""
-  set nearest_distance 0
-  dict for {name buffer} $leaf_buffers {
-    set location [$buffer getLocation]
-    set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $buffer
-      set nearest_distance $distance
+  set best ""
+  set best_error 0.0
+  foreach buffer $tree_buffers {
+    lassign [$buffer getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+      continue
+    }
+    set arrival [clock_rise_arrival [get_pins [$buffer getName]/Y]]
+    if {$arrival eq ""} {
+      continue
+    }
+    set error [expr {abs($arrival + $buffer_delay - $sram_target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $buffer
+      set best_error $error
+      set best_arrival $arrival
     }
   }
-  set feed_net [[$nearest findITerm A] getNet]
-  set feed_driver [$feed_net getFirstOutput]
-  if {$feed_driver ne "NULL" && [string match BUF* [[[$feed_driver getInst] getMaster] getName]]} {
-    set feed_net [[[$feed_driver getInst] findITerm A] getNet]
+  if {$best eq ""} {
+    error "cts: no tree buffer within reach of [[$iterm getInst] getName]"
   }
+  set feed_net [[$best findITerm Y] getNet]
   set sram_net [odb::dbNet_create $block sram_clock_$sram_index]
   $sram_net setSigType CLOCK
   set sram_buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] sram_clock_buffer_$sram_index]
@@ -148,8 +183,8 @@ foreach iterm $sram_clock_pins {
   $iterm connect $sram_net
   $sram_buffer setLocation $pin_x $pin_y
   $sram_buffer setPlacementStatus PLACED
-  puts [format "cts: %s clock from %s through %s, beside leaf buffer %s" \
-    [[$iterm getInst] getName] [$feed_net getName] [$sram_buffer getName] [$nearest getName]]
+  puts [format "cts: %s clock from %s (%.1f ps) through %s" \
+    [[$iterm getInst] getName] [$feed_net getName] $best_arrival [$sram_buffer getName]]
   incr sram_index
 }
 

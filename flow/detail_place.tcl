@@ -6,12 +6,13 @@ read_db $build_dir/scan.odb
 read_sdc constraints/mode_a.sdc
 source flow/wire_parasitics.tcl
 
-# Free the scan enable so that its tree is buffered too
-# Mode A holds it at 0, and repair skips a constant net.
-unset_case_analysis [get_ports scan_enable]
-set_input_delay [expr {0.5 * 888.8}] -clock clk_core [get_ports scan_enable]
+source flow/free_test_pins.tcl
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
+
+# Put a buffer at every data port
+# With the test pins freed, buffer_ports reaches every input but the clocks.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # Repair slew, capacitance and fanout, then legalize
 # The fanout limit makes the high-fanout nets (scan enable, resets) into

@@ -14,28 +14,35 @@ set dbu [$block getDbUnitsPerMicron]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 
 # Collect the clk_core trunk from the mux to the quadrant taps
-# The trunk runs from the mux through the root buffer and the balancing
-# chain to the register tree's first two levels. The four buffers of its
-# third level are the quadrant taps.
+# The trunk runs from the mux through the root buffer down the tree's
+# buffer levels until a level holds four buffers or more. Those are the
+# quadrant taps.
 set mux [$block findInst u_clock_reset.u_scan_mux.u_join]
 set root_net [$block findNet clk_core_root]
-set tree_root [$block findInst clkbuf_0_clk_core_root_regs]
 set trunk_nets [list [[$mux findITerm Y] getNet] $root_net]
-set net [[$tree_root findITerm A] getNet]
-for {set depth 0} {$net ne $root_net} {incr depth} {
-  if {$depth > 64 || [$net getFirstOutput] eq "NULL"} {
-    error "global_route: no buffer chain from clk_core_root to the register tree"
-  }
-  lappend trunk_nets $net
-  set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-}
+set frontier [list $root_net]
 set taps {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[regexp {^clknet_[01]_.*clk_core_root_regs$} $name]} {
-    lappend trunk_nets $net
-  } elseif {[regexp {^clknet_2_.*clk_core_root_regs$} $name]} {
-    lappend taps [[$net getFirstOutput] getInst]
+while {![llength $taps]} {
+  set level {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        error "global_route: [$inst getName] on the clk_core trunk is not a buffer"
+      }
+      lappend level $inst
+    }
+  }
+  if {[llength $level] >= 4} {
+    set taps $level
+  } elseif {[llength $trunk_nets] > 64 || ![llength $level]} {
+    error "global_route: no quadrant taps below clk_core_root"
+  } else {
+    set frontier [lmap inst $level {[$inst findITerm Y] getNet}]
+    lappend trunk_nets {*}$frontier
   }
 }
 
@@ -77,11 +84,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 
+source flow/free_test_pins.tcl
 repair_timing -setup -verbose
-unset_case_analysis [get_ports scan_enable]
-set scan_outside [at_mean_arrival clk_core]
-set_input_delay {*}$scan_outside -max [expr {0.5 * 888.8}] [get_ports scan_enable]
-set_input_delay {*}$scan_outside -min 0.0 [get_ports scan_enable]
 set hold_margin [sta::time_sta_ui 10e-12]
 
 # Cap the hold buffers on the global routes
@@ -91,7 +95,7 @@ set hold_margin [sta::time_sta_ui 10e-12]
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose} message]} {
   puts "global_route: hold repair stopped: $message"
 }
-set_case_analysis 0 [get_ports scan_enable]
+set_case_analysis 0 [get_ports {scan_enable test_mode}]
 
 global_route -start_incremental
 detailed_placement

@@ -164,6 +164,11 @@ proc output_net {inst} {
 }
 
 # Connect the chains and hand the scan outputs to the last flip-flops
+set scan_out_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+if {$test_mode_net eq "NULL"} {
+  error "scan: the test_mode port has no net"
+}
 set scan_def [open $build_dir/scan.def w]
 puts $scan_def "VERSION 5.8 ;\nDESIGN flexe_deskew ;\nSCANCHAINS [dict size $ordered_chains] ;"
 dict for {chain order} [lsort -stride 2 -integer -index 0 $ordered_chains] {
@@ -194,7 +199,19 @@ dict for {chain order} [lsort -stride 2 -integer -index 0 $ordered_chains] {
       odb::dbNet_destroy $old_net
     }
   }
-  $out_port connect $previous
+
+  # Gate the scan output with test_mode
+  # Outside scan test the port then reads 0, as the RTL ties it, instead of
+  # a chain's last flip-flop, which may hold no reset value.
+  set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$chain"]
+  set last_location [location_of [lindex $order end]]
+  $gate setLocation {*}$last_location
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  set out_net [odb::dbNet_create $block "scan_out_${chain}_gated"]
+  [$gate findITerm Y] connect $out_net
+  $out_port connect $out_net
 
   puts $scan_def "- chain$chain\n  + START PIN scan_in\[$chain\]"
   puts -nonewline $scan_def "  + ORDERED"

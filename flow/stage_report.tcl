@@ -91,3 +91,22 @@ proc report_stage {stage mode {tree_built 1}} {
   report_design_area
   puts "report: $stage $mode written to $report_file"
 }
+
+# Latest rising arrival of clk_core's rising edge at a clock pin, or an
+# empty string where no clock path reaches it
+proc clock_rise_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set found {}
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\d+ \S+ [v^]max clk_core \^ \(clock} [$path tag]]} {
+      lappend found [expr {[$path arrival] * 1e12}]
+    }
+  }
+  $paths finish
+  if {![llength $found]} {
+    return ""
+  }
+  return [tcl::mathfunc::max {*}$found]
+}

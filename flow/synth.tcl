@@ -48,11 +48,6 @@ opt -full
 techmap
 opt -fast
 
-# Gate registers that share an enable
-# Eight registers or more pay for one ICG. SE is tied low here and moved
-# to scan_enable when the chains are stitched.
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 8
-
 # Name every flip-flop after the register it holds
 splitnets
 yosys rename -wire -move-to-cell {t:$_*DFF*}

@@ -33,15 +33,19 @@ if {[info exists ::env(CHECK_MODE)]} {
       set sum [expr {$sum + $time}]
     }
     set count($kind) [llength [dict get $network $kind]]
-    if {$count($kind) == 0} {
+    if {$count($kind) == 0 && $kind ne "gate"} {
       check_fail $check_name "$check_mode: no $kind sinks found below the clock mux output"
     }
-    set mean($kind) [expr {$sum / $count($kind)}]
+    set mean($kind) [expr {$count($kind) ? $sum / $count($kind) : 0.0}]
   }
   set arrivals [lsort -real -index 0 $arrivals]
 
   # Show each kind's own span, since one kind can set the skew alone
   foreach kind {flop gate sram} {
+    if {$count($kind) == 0} {
+      puts "$check_name: $check_mode no $kind sinks"
+      continue
+    }
     set times {}
     foreach row $arrivals {
       if {[lindex $row 1] eq $kind} {
@@ -62,8 +66,9 @@ if {[info exists ::env(CHECK_MODE)]} {
     $check_name $check_mode $count(flop) $count(gate) $count(sram) $buffers]
   puts [format "%s: %s earliest %.1f ps at %s (%s)" $check_name $check_mode $earliest $earliest_pin $earliest_kind]
   puts [format "%s: %s latest %.1f ps at %s (%s)" $check_name $check_mode $latest $latest_pin $latest_kind]
-  puts [format "RESULT %s skew %.1f insertion %.1f flop_mean %.1f gate_mean %.1f sram_offset %.1f" \
-    $check_mode $skew $latest $mean(flop) $mean(gate) [expr {$mean(sram) - $mean(flop)}]]
+  set gate_offset [expr {$count(gate) ? $mean(gate) - $mean(flop) : 0.0}]
+  puts [format "RESULT %s skew %.1f insertion %.1f flop_mean %.1f gate_offset %.1f sram_offset %.1f" \
+    $check_mode $skew $latest $mean(flop) $gate_offset [expr {$mean(sram) - $mean(flop)}]]
   exit 0
 }
 
@@ -88,8 +93,8 @@ foreach mode {mode_a mode_b} {
     if {[string match "$check_name:*" $line]} {
       puts $line
     }
-    if {[regexp {^RESULT (\S+) skew (\S+) insertion (\S+) flop_mean (\S+) gate_mean (\S+) sram_offset (\S+)$} \
-        $line -> seen_mode skew insertion flop_mean gate_mean sram_offset]} {
+    if {[regexp {^RESULT (\S+) skew (\S+) insertion (\S+) flop_mean (\S+) gate_offset (\S+) sram_offset (\S+)$} \
+        $line -> seen_mode skew insertion flop_mean gate_offset sram_offset]} {
       set found 1
     }
   }
@@ -97,7 +102,7 @@ foreach mode {mode_a mode_b} {
     check_fail $check_name "$mode: no result line in $log"
   }
   puts [format "%s: %s skew %.1f ps, insertion %.1f ps, SRAM clock pins %+.1f ps from the flip-flop mean (%.1f ps), clock gates %+.1f ps" \
-    $check_name $mode $skew $insertion $sram_offset $flop_mean [expr {$gate_mean - $flop_mean}]]
+    $check_name $mode $skew $insertion $sram_offset $flop_mean $gate_offset]
   set worst_skew [expr {max($worst_skew, $skew)}]
   set worst_insertion [expr {max($worst_insertion, $insertion)}]
 }

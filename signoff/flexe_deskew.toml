@@ -46,7 +46,7 @@ reason = "scan chains are stitched after placement; functional modes hold scan_e
 # Budgets for the ports that the specification's limits leave open
 
 [[timing.port]]
-name = ["scan_in*", "scan_enable"]
+name = ["scan_in*"]
 modes = ["mode_a", "mode_b", "shift"]
 input_pct = [0, 50]
 
