@@ -79,10 +79,14 @@ estimate_parasitics -global_routing
 report_stage global_route mode_a
 
 # Repair slew and capacitance, then setup and hold, on the global routes
+# The first route can take the trunk's double width and spacing off a net
+# to clear its overflow (GRT-0273), which an incremental route may not do,
+# so those finish with the overflow allowed and report it. Detailed routing
+# starts only after the last report shows none.
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair.rpt
 
 source flow/free_test_pins.tcl
 repair_timing -setup -verbose
@@ -91,15 +95,18 @@ set hold_margin [sta::time_sta_ui 10e-12]
 # Cap the hold buffers on the global routes
 # Uncapped, the repair went on adding buffers at the peer receive port
 # registers with no gain (2,800 buffers, total slack stuck at -337 ps), so
-# it stops at 2% of the cells and the rest is left for the report.
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose} message]} {
+# it is capped. On the current tree it cleared all but one scan input with
+# about 70 buffers and then added a buffer every eight seconds with no gain
+# (-3.8 ps at u_lane2.u_read.current_word[117]/SI after 200), so the cap is
+# 0.2% of the cells, and what is left goes to the report and the ECO.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 0.2 -verbose} message]} {
   puts "global_route: hold repair stopped: $message"
 }
 set_case_analysis 0 [get_ports {scan_enable test_mode}]
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair.rpt
 check_placement -verbose
 global_connect
 
