@@ -26,15 +26,21 @@ foreach sram {fakeram7_256x256 fakeram7_256x32} {
 }
 read_db $build_dir/final.odb
 
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
 read_spef $build_dir/final.spef
 
-# Write the constraints as the timer holds them
-write_sdc -no_timestamp $view_dir/flexe_deskew_$mode.sdc
+# Write the delays for gate-level simulation, once a corner
+# Only drivers, loads and derates are read first, so that no mode's case
+# analysis or disabled arc leaves a cell out. Both clock mux sides then
+# carry their delays, as the mode-switch test needs.
+if {$mode eq "mode_a"} {
+  read_sdc constraints/environment.sdc
+  write_sdf -no_timestamp -divider . $view_dir/flexe_deskew_$corner.sdf
+}
 
-# Write the delays for gate-level simulation
-write_sdf -no_timestamp -divider . $view_dir/flexe_deskew_${mode}_$corner.sdf
+# Write the constraints as the timer holds them
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+write_sdc -no_timestamp $view_dir/flexe_deskew_$mode.sdc
 
 # Write the Liberty view without the port drivers
 # The chip level drives the ports itself. Left in, the driver's delay is

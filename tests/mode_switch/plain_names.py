@@ -49,6 +49,13 @@ def scale_triple(match):
     return "(" + ":".join(values) + ")"
 
 
+# Icarus annotates the typical value, which the timer leaves empty in every
+# min::max triple, so the late value stands in for it
+def fill_typical(match):
+    early, late = match.groups()
+    return f"{early}:{late}:{late}"
+
+
 def drop_entries(text):
     kept = []
     depth = 0
@@ -81,8 +88,12 @@ def cut_sdf(text, cone):
         elif instance in cone:
             kept.append(block)
     text = "".join(kept)
-    if not text.rstrip().endswith(")"):
-        text = text.rstrip() + "\n)\n"
+
+    # Close the file again where its last cell, which held the closing
+    # parenthesis, was cut
+    missing = text.count("(") - text.count(")")
+    if missing > 0:
+        text = text.rstrip() + "\n" + ")" * missing + "\n"
     return text
 
 
@@ -107,6 +118,9 @@ def main():
     if re.search(r"\(TIMESCALE\s+1\s*ps\)", sdf):
         sdf = re.sub(r"\(TIMESCALE\s+1\s*ps\)", "(TIMESCALE 1ns)", sdf)
         sdf = re.sub(r"\((-?[\d.]*):(-?[\d.]*):(-?[\d.]*)\)", scale_triple, sdf)
+
+    # Give every triple its typical value
+    sdf = re.sub(r"(-?[\d.]+)::(-?[\d.]+)", fill_typical, sdf)
 
     # Drop conditional delays and timing checks, which the SDF reader of
     # Icarus rejects; the pulse check needs neither

@@ -60,6 +60,12 @@ run_case() {
   timeout ${TIMEOUT:-3600} "${SIM[@]}" +case=$name "$@" "${NETLIST_ARGS[@]}" > "$BUILD/$name.log" 2>&1
   local status=$?
   grep -E '^RESULT|: (PASS|FAIL)|ERROR|clk_core (made|rises)' "$BUILD/$name.log" | head -8
+  # A delay file that does not annotate leaves a zero-delay run, which
+  # measures nothing about the netlist
+  if grep -q "SDF ERROR" "$BUILD/$name.log"; then
+    echo "mode_switch: $name: FAIL, the SDF delays were not annotated"
+    return 1
+  fi
   [ $status -eq 0 ] && grep -q "^mode_switch $name: PASS" "$BUILD/$name.log"
 }
 
