@@ -127,8 +127,8 @@ reason = "the timestamp and tag are held in clk_core until the acknowledge retur
 # Peer receive FIFO into clk_tod
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_peer_link.u_fifo.write_gray", "u_peer_link.u_fifo.write_pointer[3]", "u_peer_link.u_fifo.read_gray", "u_peer_link.u_fifo.read_pointer[3]"]
-reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer in the other domain. Bit 3 of the binary pointer equals bit 3 of the Gray pointer, so synthesis keeps one register for both"
+from = ["u_peer_link.u_fifo.write_gray", "u_peer_link.u_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer in the other domain"
 
 [[crossing]]
 scheme = "qualified"
