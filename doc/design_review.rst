@@ -87,16 +87,17 @@ First review
        435 ps, under the 0.44 ns floor.
      - Rise and fall from PLL port to mux output matched within 2 ps by cell and load
        choice; ``set_min_pulse_width`` of 0.44 ns on the mux output.
-     - sign-off pulse-width slack in mode_a at SS and FF; mode-switch test on the netlist
-       with delays; open (a netlist run with a default tree showed a 0.272 ns runt)
+     - sign-off pulse-width slack in mode_a at SS and FF; mode-switch test on the routed
+       netlist with SS delays, shortest pulse 0.442 ns in every case
+       (``runs/first_full_pass.rst``)
    * - DR-10
      - high
      - West-edge clock pins and RVT cells give 445 ps of insertion, and counting the mux
        flip-flops as sinks gives 250 ps of skew.
      - Core clock pins at the middle of the south edge, LVT or SLVT clock cells, trunk on
        M6 and M7, skew counted below the mux output.
-     - skew and insertion script on the routed layout in mode_a and mode_b at SS; not yet
-       run (about 400 ps of insertion after the first tree)
+     - skew and insertion script on the routed layout in mode_a and mode_b at SS; open:
+       109 ps of skew and 368 ps of insertion (``runs/first_full_pass.rst``)
 
 Second review
 -------------

@@ -77,6 +77,15 @@ Runs
      - 0
      - 0 (router)
      - 12,833
+   * - first full pass, no clock gates (d0e9ab6)
+     - :doc:`first_full_pass`
+     - detailed route, GDS, full sign-off
+     - -1.75 (sign-off)
+     - -1.8
+     - -17.6 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 14,022
 
 Empty cells were not measured at that stage: there is no global route, so no
 overflow, and no detailed route, so no DRC count.
