@@ -166,6 +166,7 @@ foreach {clock chain} $chain_ports {
   dict set expected_clock $chain $clock
 }
 # Find the scan input and scan output reached from a net through buffers
+# and the scan output gate
 proc chain_loads {net} {
   set scan_inputs {}
   set ports {}
@@ -190,6 +191,8 @@ proc chain_loads {net} {
       if {$pin eq "SI"} {
         lappend scan_inputs $inst
       } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"} {
         lappend pending [[$inst findITerm Y] getNet]
       }
     }
