@@ -236,7 +236,9 @@ Project checks and results
    CHECK slvt_share 9.8 32.0 PASS
 
 The scan outputs gated with ``test_mode`` end the 11 unknown ``scan_out``
-bits of the trial. The SDC sets no clock-path slew limit, so ``clock_slew``
+bits of the trial. The floorplan check at first failed every chain on them,
+since its trace stopped at the gate; taught to pass the gate, it gives
+``check: all passed`` on the scan database. The SDC sets no clock-path slew limit, so ``clock_slew``
 has nothing to hold the tree to; the sign-off tool's own clock-pin slew
 check (60 ps at TT) fails, as listed above.
 
