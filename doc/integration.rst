@@ -282,29 +282,39 @@ skew between the forwarded clock and its data, from the pins of one unit to
 the pins of the other (chip wiring, pads, package and board together), must
 therefore fit in what the transmitter leaves of the window.
 
-.. list-table:: Peer link timing at the block's pins, previous layout (flow f083408/e0e4ab9), mode_a and mode_b
+.. Begin of the peer link table that scripts/clock_insertion.tcl writes
+
+.. list-table:: Peer link timing at the block's pins, layout 2c of runs/closure_round2.rst, flow 19587b3, worse of mode_a and mode_b
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Value (ps)
      - From
    * - earliest data change after the ``clk_ptx`` edge
-     - 0.084 ns
+     - 87.5
      - output hold slack at FF
    * - latest data change after the ``clk_ptx`` edge
-     - 0.423 ns
-     - 1.28 ns less the output setup slack of 0.857 ns at SS
-   * - data may lag the forwarded clock by
-     - up to 0.857 ns
+     - 394.1
+     - 1,280 ps less the output setup slack of 885.9 ps at SS
+   * - data may lag the forwarded clock by up to
+     - 885.9
      - the same setup slack
-   * - data may lead the forwarded clock by
-     - up to 0.084 ns
+   * - data may lead the forwarded clock by up to
+     - 87.5
      - the same hold slack
+   * - receiver setup slack beyond the window
+     - 1639.0
+     - input setup slack at SS
+   * - receiver hold slack beyond the window
+     - 17.4
+     - input hold slack at FF
+
+.. End of the peer link table that scripts/clock_insertion.tcl writes
 
 Match the routing of clock and data, and if they cannot match, let the data
-be the longer. The receiver on the previous layout has 1.645 ns of setup
-slack at SS and 0.012 ns of hold slack at FF beyond the window, which you
-should not count on.
+be the longer. The transmitter's figures bound the skew that the chip, pads,
+package and board may add in each direction. The receiver's slack beyond the
+window belongs to this layout, and you should not count on it.
 
 Release delay
 ~~~~~~~~~~~~~
@@ -362,9 +372,10 @@ Clock insertion delay
 You balance the chip's clocks against the block's trees. The clk_core tree
 starts at ``clk_pll_a``, ``clk_pll_b`` or ``clk_scan`` and passes both muxes
 and a hand-built trunk to 14 region taps. Its targets are at most 350 ps of
-insertion and 80 ps of skew at SS in mode_a and mode_b. On the previous
-layout the project's clock check read 328.8 ps of insertion and 48.1 ps of
-skew in mode_a at SS.
+insertion and 80 ps of skew at SS in mode_a and mode_b. On layout 2c the
+project's clock check read 316.0 ps of insertion in mode_a and 320.4 ps in
+mode_b, and 61.0 ps of skew, which spans the SRAM clock pins that are
+scheduled about 40 ps early.
 
 ``make clock-insertion LAYOUT="..."`` writes the tables below from the views
 in ``build/flexe_deskew/views`` and from ``final.odb`` with ``final.spef``,

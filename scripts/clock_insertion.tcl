@@ -93,6 +93,19 @@ if {[info exists ::env(INSERTION_MODE)]} {
   puts [format "RESULT %s %s forward %.1f %.1f" $mode $corner [rise_arrival $forward clk_tod min] \
     [rise_arrival $forward clk_tod max]]
 
+  # Read the peer link's worst port slacks
+  set peer {}
+  foreach {ports direction} {{ptx_*} to {prx_*} from} {
+    foreach delay {max min} {
+      set paths [find_timing_paths -$direction [get_ports $ports] -path_delay $delay -group_path_count 1]
+      if {![llength $paths]} {
+        fail "$mode $corner: no $delay path $direction $ports"
+      }
+      lappend peer [format %.1f [get_property [lindex $paths 0] slack]]
+    }
+  }
+  puts "RESULT $mode $corner peer [join $peer { }]"
+
   # Count hold endpoints closer to zero than flat timing may take away
   # Only paths between registers of the block count, since the chip's own
   # drivers and loads replace the port paths in flat timing.
@@ -215,7 +228,7 @@ foreach {mode port} $clock_ports {
         dict set found $kind $values
       }
     }
-    foreach kind {derated hold nominal clock_clk_tod clock_clk_prx clock_pclk forward} {
+    foreach kind {derated hold nominal clock_clk_tod clock_clk_prx clock_pclk forward peer} {
       if {![dict exists $found $kind]} {
         fail "$mode $corner: no $kind result in $log"
       }
@@ -368,13 +381,47 @@ foreach row $rows {
     "     - $all" "     - $inside" "     - [expr {$worst_inside eq "-" ? "none" : $worst_inside}]"
 }
 
-# Write both regions into the integration notes
+# Tabulate the peer link at its pins, the worse of the two modes
+# Setup slacks are read at SS and hold slacks at FF. The transmitter's data
+# must change within 1,280 ps of the clk_ptx edge.
+set worst {}
+foreach row $rows {
+  lassign $row mode port corner found arcs
+  if {$mode eq "shift"} {
+    continue
+  }
+  set index 0
+  foreach slack [dict get $found peer] {
+    set key $corner,$index
+    if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+      dict set worst $key $slack
+    }
+    incr index
+  }
+}
+lassign [list [dict get $worst slow,0] [dict get $worst fast,1] [dict get $worst slow,2] [dict get $worst fast,3]] \
+  output_setup output_hold input_setup input_hold
+set peer [table_head "Peer link timing at the block's pins, $layout, worse of mode_a and mode_b" \
+  {"Figure" "Value (ps)" "From"}]
+lappend peer "   * - earliest data change after the ``clk_ptx`` edge" [format "     - %.1f" $output_hold] \
+  "     - output hold slack at FF" \
+  "   * - latest data change after the ``clk_ptx`` edge" [format "     - %.1f" [expr {1280.0 - $output_setup}]] \
+  [format "     - 1,280 ps less the output setup slack of %.1f ps at SS" $output_setup] \
+  "   * - data may lag the forwarded clock by up to" [format "     - %.1f" $output_setup] "     - the same setup slack" \
+  "   * - data may lead the forwarded clock by up to" [format "     - %.1f" $output_hold] "     - the same hold slack" \
+  "   * - receiver setup slack beyond the window" [format "     - %.1f" $input_setup] "     - input setup slack at SS" \
+  "   * - receiver hold slack beyond the window" [format "     - %.1f" $input_hold] "     - input hold slack at FF"
+puts [format "%s: peer link output setup %.1f ps (SS), output hold %.1f ps (FF), input setup %.1f ps (SS),\
+  input hold %.1f ps (FF)" $script_name $output_setup $output_hold $input_setup $input_hold]
+
+# Write the regions into the integration notes
 set notes doc/integration.rst
 set channel [open $notes]
 set text [read $channel]
 close $channel
 set text [replace_region $text "insertion tables" $insertion]
 set text [replace_region $text "hold table" $hold]
+set text [replace_region $text "peer link table" $peer]
 set channel [open $notes w]
 puts -nonewline $channel $text
 close $channel
