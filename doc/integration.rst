@@ -515,9 +515,11 @@ edge in operation, and the negative-unate arcs belong to the mux's own
 flip-flops on the inverted PLL clocks, at about 30 ps. The views are written
 for SS and FF only, so there is no TT figure.
 
-The views time ``ptx_data`` from ``clk_tod`` but give ``clk_ptx`` no arc from
-``clk_tod``, only arcs related to itself, so a chip timed with the views
-cannot time the peer link against the forwarded clock. The table gives the
+The views time ``ptx_data`` from ``clk_tod`` but give ``clk_ptx`` no arc, so a
+chip timed with the views cannot time the peer link against the forwarded
+clock. The timer writes the pin as an output of its own generated clock, with
+fall values that changed from one session to the next on the same layout, so
+``flow/views.tcl`` removes those arcs. The table gives the
 forwarded clock's delay to its port instead, and `Peer link`_ gives the data
 window that sign-off checks at the pins.
 

@@ -85,5 +85,30 @@ rename sdc_set_driving_cell set_driving_cell
 # Write the Liberty view
 set library flexe_deskew_${mode}_$corner
 write_timing_model -library_name $library $view_dir/$library.lib
+
+# Drop the arcs of the forwarded clock's output pin
+# write_timing_model times clk_ptx as an output of its own generated clock.
+# Those arcs have no physical meaning, and their fall values change from one
+# session to the next on the same layout (3.99 ps and 8.87 ps at SS), so the
+# pin keeps only its direction and load. The integration notes give the
+# forwarded clock's delay from the routed database.
+set channel [open $view_dir/$library.lib]
+set text [read $channel]
+close $channel
+set start [string first "pin(\"clk_ptx\")" $text]
+if {$start < 0} {
+  puts "views: no clk_ptx pin in $view_dir/$library.lib"
+  exit 1
+}
+set first [string first "timing()" $text $start]
+set last [string first "\n    \}" $text $start]
+if {$first < 0 || $first > $last} {
+  puts "views: no arcs on clk_ptx in $view_dir/$library.lib"
+  exit 1
+}
+set text "[string range $text 0 [expr {$first - 7}]][string range $text [expr {$last + 1}] end]"
+set channel [open $view_dir/$library.lib w]
+puts -nonewline $channel $text
+close $channel
 mark_generated $view_dir/$library.lib "/* $origin, $mode at $tag, without port drivers. Do not edit. */"
 puts "views: $mode $corner written to $view_dir"
