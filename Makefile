@@ -102,7 +102,7 @@ CHECKS_SCAN_DEF ?= $(dir $(CHECKS_DB))scan.def
 CHECKS_ENV := CHECK_DB=$(CHECKS_DB) CHECK_SCAN_DEF=$(CHECKS_SCAN_DEF) CHECK_THREADS=2
 CHECKS_OPENROAD := openroad -no_init -no_splash -exit -threads 2
 
-.PHONY: checks checks-selftest two-unit mode-switch mode-switch-netlist mode-switch-no-delays
+.PHONY: checks checks-selftest two-unit two-unit-netlist mode-switch mode-switch-netlist mode-switch-no-delays
 
 checks:
 	mkdir -p $(LOG_DIR)
@@ -133,6 +133,14 @@ mode-switch-netlist:
 	NETLIST=$(or $(NETLIST),$(BUILD_DIR)/final.v) \
 	  SDF=$(or $(SDF),$(BUILD_DIR)/views/$(DESIGN)_$(CORNER).sdf) \
 	  CORNER=$(CORNER) JOBS=$(MODE_SWITCH_JOBS) tests/mode_switch/run.sh
+
+# Two-unit test with one unit (ROUTED_UNIT, 0 or 1) as the routed netlist
+ROUTED_UNIT ?= 0
+TWO_UNIT_JOBS ?= 1
+two-unit-netlist:
+	NETLIST=$(or $(NETLIST),$(BUILD_DIR)/final.v) \
+	  SDF=$(or $(SDF),$(BUILD_DIR)/views/$(DESIGN)_$(CORNER).sdf) \
+	  CORNER=$(CORNER) ROUTED_UNIT=$(ROUTED_UNIT) JOBS=$(TWO_UNIT_JOBS) tests/two_unit/run.sh
 
 # Require the netlist test to fail on a delay file whose delays are all zero
 mode-switch-no-delays:

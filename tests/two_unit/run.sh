@@ -3,28 +3,119 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-BUILD=${BUILD:-build/results/two_unit}
+NETLIST=${NETLIST:-}
+SDF=${SDF:-}
+CORNER=${CORNER:-}
+ROUTED_UNIT=${ROUTED_UNIT:-0}
+if [ -z "$NETLIST" ]; then
+  BUILD=${BUILD:-build/results/two_unit}
+else
+  BUILD=${BUILD:-build/results/two_unit_netlist${CORNER:+_$CORNER}_unit$ROUTED_UNIT}
+fi
 mkdir -p "$BUILD"
+JOBS=${JOBS:-1}
+SUMMARY=$BUILD/summary.txt
 
-# Build the bench once for every case
-echo "two_unit: building with Verilator in $BUILD"
-if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
-    --top-module two_unit_tb -Mdir "$BUILD/obj" -o two_unit_sim \
-    tests/two_unit/kit_cells.sv tests/two_unit/sram_models.sv tests/two_unit/peer_link_delay.sv \
-    $(grep -v '^#' flow/rtl_files.f) tests/two_unit/two_unit_tb.sv > "$BUILD/build.log" 2>&1; then
-  tail -20 "$BUILD/build.log"
-  echo "two_unit: FAIL, the bench did not build"
-  exit 1
+# Build the bench once for every case, on the RTL with Verilator, or with
+# one unit as a routed netlist with Icarus
+if [ -z "$NETLIST" ]; then
+  echo "two_unit: building with Verilator in $BUILD"
+  if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
+      --top-module two_unit_tb -Mdir "$BUILD/obj" -o two_unit_sim \
+      tests/two_unit/kit_cells.sv tests/two_unit/sram_models.sv tests/two_unit/peer_link_delay.sv \
+      $(grep -v '^#' flow/rtl_files.f) tests/two_unit/two_unit_tb.sv > "$BUILD/build.log" 2>&1; then
+    tail -20 "$BUILD/build.log"
+    echo "two_unit: FAIL, the bench did not build"
+    exit 1
+  fi
+  SIM=("$BUILD/obj/two_unit_sim")
+  TIMEOUT=${TIMEOUT:-600}
+  echo "two_unit on the RTL" > "$SUMMARY"
+else
+  for file in "$NETLIST" "$SDF"; do
+    if [ ! -f "$file" ]; then
+      echo "two_unit: FAIL, ${file:-the SDF file} is missing (set NETLIST and SDF)"
+      exit 1
+    fi
+  done
+  if [ "$ROUTED_UNIT" != 0 ] && [ "$ROUTED_UNIT" != 1 ]; then
+    echo "two_unit: FAIL, ROUTED_UNIT is $ROUTED_UNIT, not 0 or 1"
+    exit 1
+  fi
+  {
+    echo "two_unit with unit $ROUTED_UNIT as a netlist${CORNER:+, $CORNER corner}"
+    sha256sum "$NETLIST" "$SDF"
+  } > "$SUMMARY"
+
+  # Write the RTL unit as plain Verilog, since Icarus does not parse the
+  # RTL. The kit cells and SRAMs stay as instances of their models.
+  echo "two_unit: writing the RTL unit for Icarus with Yosys"
+  lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+  if ! yosys -q -l "$BUILD/yosys.log" -p "
+      read_liberty -lib $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+      read_liberty -lib $lib_dir/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
+      read_liberty -lib $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+      read_liberty -lib $lib_dir/fakeram7_256x256.lib
+      read_liberty -lib $lib_dir/fakeram7_256x32.lib
+      read_slang --keep-hierarchy --top flexe_deskew $(grep -v '^#' flow/rtl_files.f | tr '\n' ' ')
+      hierarchy -check -top flexe_deskew
+      chformal -remove
+      proc
+      write_verilog -noattr $BUILD/rtl_body.v" > /dev/null; then
+    tail -20 "$BUILD/yosys.log"
+    echo "two_unit: FAIL, Yosys could not write the RTL unit"
+    exit 1
+  fi
+  { echo '`timescale 1ns/1ps'; cat "$BUILD/rtl_body.v"; } > "$BUILD/rtl.v"
+
+  # Prepare the cell models and the routed copy with its delays
+  python3 tests/mode_switch/cell_models.py "$BUILD/cells.v" || exit 1
+  python3 tests/two_unit/routed_copy.py "$NETLIST" "$SDF" "$BUILD/netlist.v" "$BUILD/netlist.sdf" || exit 1
+
+  # Point the epoch probe at the routed unit's flat registers
+  {
+    echo "assign probe_clk = u_dut.u_clock_reset__u_scan_mux__u_join.Y;"
+    echo "assign probe_armed = ~u_dut.u_align_ctrl__armed.QN;"
+    for bit in $(seq 0 47); do
+      echo "assign probe_target[$bit] = ~u_dut.u_align_ctrl__target_${bit}_.QN;"
+      echo "assign probe_tod[$bit] = ~u_dut.u_tod_sync__tod_${bit}_.QN;"
+    done
+  } > "$BUILD/routed_probes.svh"
+
+  echo "two_unit: building unit 0 and unit 1 with $NETLIST as unit $ROUTED_UNIT, delays from $SDF"
+  if ! iverilog -g2012 -gspecify -ginterconnect -o "$BUILD/two_unit.vvp" -s two_unit_tb -I "$BUILD" \
+      "-DROUTED_UNIT=$ROUTED_UNIT" "-DSDF_FILE=\"$BUILD/netlist.sdf\"" \
+      "$BUILD/cells.v" tests/two_unit/sram_models.sv tests/two_unit/peer_link_delay.sv \
+      "$BUILD/rtl.v" "$BUILD/netlist.v" tests/two_unit/two_unit_tb.sv > "$BUILD/build.log" 2>&1; then
+    grep -v -i 'warning\|sorry: ifnone' "$BUILD/build.log" | tail -20
+    echo "two_unit: FAIL, the bench did not build"
+    exit 1
+  fi
+  SIM=(stdbuf -oL vvp -n "$BUILD/two_unit.vvp")
+  TIMEOUT=${TIMEOUT:-14400}
 fi
 
 # Run one case and keep its log
 run_case() {
   local name=$1
   shift
+  local log=$BUILD/$name.log
+  local start=$SECONDS
   echo "two_unit: running $name $*"
-  timeout 600 "$BUILD/obj/two_unit_sim" +case=$name "$@" > "$BUILD/$name.log" 2>&1
+  timeout "$TIMEOUT" "${SIM[@]}" +case=$name "$@" > "$log" 2>&1
   local status=$?
-  grep -E '^RESULT|: (PASS|FAIL)|ERROR' "$BUILD/$name.log" | head -8
+  local seconds=$((SECONDS - start))
+  grep -E '^RESULT|: (PASS|FAIL)|ERROR' "$log" | head -8
+
+  # A delay file that does not annotate leaves a zero-delay netlist
+  if [ -n "$NETLIST" ] && grep -q "SDF \(ERROR\|WARNING\)" "$log"; then
+    echo "two_unit: $name: FAIL, the SDF delays were not annotated"
+    status=1
+  fi
+  {
+    echo "case $name: status $status after $seconds s"
+    grep '^RESULT' "$log"
+  } > "$BUILD/$name.summary"
   return $status
 }
 
@@ -36,63 +127,100 @@ must_fail() {
   shift 3
   if run_case $name "$@"; then
     echo "two_unit: FAIL, $name passed although $reason"
-    failed=1
+    return 1
   elif grep -q "$pattern" "$BUILD/$name.log"; then
     echo "two_unit: $name failed on $reason, as it must"
+    echo "case $name: failed on $reason, as it must" >> "$BUILD/$name.summary"
   else
     echo "two_unit: FAIL, $name failed for another reason than $reason"
-    failed=1
+    return 1
   fi
 }
 
-failed=0
-CASES=${CASES:-"mode_a_p100 mode_a_m100 mode_b_p100 mode_b_m100 mode_a_phases mode_b_phases tod_skew_5ns
-  mode_a_gap_ahead mode_a_gap_ahead_m100 mode_b_gap_ahead mode_a_gap_ahead_reset_delay mode_a_late_epoch"}
-for name in $CASES; do
+# Run a case with its own options. POSITIONS sets how many positions every
+# case waits for.
+run_named_case() {
+  local name=$1
+  local failed=0
   case $name in
-    mode_a_p100) run_case $name +mode=a +ppm=100 +seed=1 +positions=12 || failed=1 ;;
-    mode_a_m100) run_case $name +mode=a +ppm=-100 +seed=2 +positions=12 || failed=1 ;;
-    mode_b_p100) run_case $name +mode=b +ppm=100 +seed=3 +positions=12 || failed=1 ;;
-    mode_b_m100) run_case $name +mode=b +ppm=-100 +seed=4 +positions=12 || failed=1 ;;
+    mode_a_p100) run_case $name +mode=a +ppm=100 +seed=1 +positions=${POSITIONS:-12} || failed=1 ;;
+    mode_a_m100) run_case $name +mode=a +ppm=-100 +seed=2 +positions=${POSITIONS:-12} || failed=1 ;;
+    mode_b_p100) run_case $name +mode=b +ppm=100 +seed=3 +positions=${POSITIONS:-12} || failed=1 ;;
+    mode_b_m100) run_case $name +mode=b +ppm=-100 +seed=4 +positions=${POSITIONS:-12} || failed=1 ;;
 
     # Step the core clock phase of unit 1 against unit 0 across a period
     mode_a_phases)
       for phase in 0.00 0.22 0.44 0.66; do
-        run_case ${name}_$phase +mode=a +ppm=100 +seed=5 +positions=4 +phase_ns=$phase || failed=1
+        run_case ${name}_$phase +mode=a +ppm=100 +seed=5 +positions=${POSITIONS:-4} +phase_ns=$phase || failed=1
       done
       ;;
     mode_b_phases)
       for phase in 0.00 0.40 0.80 1.20; do
-        run_case ${name}_$phase +mode=b +ppm=-100 +seed=6 +positions=4 +phase_ns=$phase || failed=1
+        run_case ${name}_$phase +mode=b +ppm=-100 +seed=6 +positions=${POSITIONS:-4} +phase_ns=$phase || failed=1
       done
       ;;
 
     # Add 5 ns of clk_tod skew to unit 1, which must break the one-tick spread
     tod_skew_5ns)
-      must_fail $name "its spread" "spread .* exceeds one" +mode=a +ppm=100 +seed=1 +tod_skew_ns=5.3 +positions=3
+      must_fail $name "its spread" "spread .* exceeds one" +mode=a +ppm=100 +seed=1 +tod_skew_ns=5.3 \
+        +positions=${POSITIONS:-3} || failed=1
       ;;
 
     # Full skew with the latest PHY's gap just ahead of its overhead block, at the least RELEASE_DELAY for 80 ns
-    mode_a_gap_ahead) run_case $name +mode=a +ppm=100 +seed=7 +positions=6 +gap_ahead +release_delay=42 || failed=1 ;;
-    mode_a_gap_ahead_m100)
-      run_case $name +mode=a +ppm=-100 +seed=8 +positions=6 +gap_ahead +release_delay=42 || failed=1
+    mode_a_gap_ahead)
+      run_case $name +mode=a +ppm=100 +seed=7 +positions=${POSITIONS:-6} +gap_ahead +release_delay=42 || failed=1
       ;;
-    mode_b_gap_ahead) run_case $name +mode=b +ppm=100 +seed=9 +positions=6 +gap_ahead +release_delay=45 || failed=1 ;;
+    mode_a_gap_ahead_m100)
+      run_case $name +mode=a +ppm=-100 +seed=8 +positions=${POSITIONS:-6} +gap_ahead +release_delay=42 || failed=1
+      ;;
+    mode_b_gap_ahead)
+      run_case $name +mode=b +ppm=100 +seed=9 +positions=${POSITIONS:-6} +gap_ahead +release_delay=45 || failed=1
+      ;;
 
     # The reset value of RELEASE_DELAY overflows the earliest PHY in the same case
     mode_a_gap_ahead_reset_delay)
-      must_fail $name "its buffer overflow" "buffer OVERFLOW" +mode=a +ppm=100 +seed=7 +positions=3 +gap_ahead
+      must_fail $name "its buffer overflow" "buffer OVERFLOW" +mode=a +ppm=100 +seed=7 +positions=${POSITIONS:-3} \
+        +gap_ahead || failed=1
       ;;
 
     # A RELEASE_DELAY too short for the link arms the epoch after its target
     mode_a_late_epoch)
-      must_fail $name "a late epoch" "less than one core cycle" +mode=a +ppm=100 +seed=7 +positions=3 \
-        +release_delay=38
+      must_fail $name "a late epoch" "less than one core cycle" +mode=a +ppm=100 +seed=7 +positions=${POSITIONS:-3} \
+        +release_delay=38 || failed=1
       ;;
     *) echo "two_unit: unknown case $name"; failed=1 ;;
   esac
+  return $failed
+}
+
+# A netlist run covers two overhead periods after the first position
+if [ -z "$NETLIST" ]; then
+  CASES=${CASES:-"mode_a_p100 mode_a_m100 mode_b_p100 mode_b_m100 mode_a_phases mode_b_phases tod_skew_5ns
+    mode_a_gap_ahead mode_a_gap_ahead_m100 mode_b_gap_ahead mode_a_gap_ahead_reset_delay mode_a_late_epoch"}
+else
+  CASES=${CASES:-"mode_a_p100 mode_b_p100"}
+  POSITIONS=${POSITIONS:-3}
+fi
+
+# Run up to JOBS cases at once
+failed=0
+running=0
+rm -f "$BUILD"/*.summary
+for name in $CASES; do
+  if [ $running -ge "$JOBS" ]; then
+    wait -n || failed=1
+    running=$((running - 1))
+  fi
+  run_named_case $name &
+  running=$((running + 1))
+done
+while [ $running -gt 0 ]; do
+  wait -n || failed=1
+  running=$((running - 1))
 done
 
+cat "$BUILD"/*.summary >> "$SUMMARY" 2>/dev/null
+echo "two_unit: results in $SUMMARY"
 if [ $failed -ne 0 ]; then
   echo "two_unit: FAIL"
   exit 1

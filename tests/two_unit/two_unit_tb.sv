@@ -1,6 +1,57 @@
 `timescale 1ns/1ps
 // Two-unit deskew testbench
 
+// Port connections of one unit
+`define UNIT_PORTS(unit) \
+  .clk_pll_a   (clk_pll_a[unit]),    \
+  .clk_pll_b   (clk_pll_b[unit]),    \
+  .clk_scan    (1'b0),               \
+  .clk_tod     (clk_tod[unit]),      \
+  .clk_prx     (clk_prx[unit]),      \
+  .pclk        (pclk),               \
+  .rst_core_n  (rst_n),              \
+  .rst_tod_n   (rst_n),              \
+  .rst_prx_n   (rst_n),              \
+  .presetn     (rst_n),              \
+  .rate_sel    (rate_sel),           \
+  .test_mode   (1'b0),               \
+  .scan_enable (1'b0),               \
+  .scan_in     (19'd0),              \
+  .scan_out    (),                   \
+  .ing0_block  (ing_block[unit][0]), \
+  .ing0_valid  (ing_valid[unit][0]), \
+  .ing1_block  (ing_block[unit][1]), \
+  .ing1_valid  (ing_valid[unit][1]), \
+  .ing2_block  (ing_block[unit][2]), \
+  .ing2_valid  (ing_valid[unit][2]), \
+  .ing3_block  (ing_block[unit][3]), \
+  .ing3_valid  (ing_valid[unit][3]), \
+  .egr0_block  (egr_block[unit][0]), \
+  .egr0_valid  (egr_valid[unit][0]), \
+  .egr1_block  (egr_block[unit][1]), \
+  .egr1_valid  (egr_valid[unit][1]), \
+  .egr2_block  (egr_block[unit][2]), \
+  .egr2_valid  (egr_valid[unit][2]), \
+  .egr3_block  (egr_block[unit][3]), \
+  .egr3_valid  (egr_valid[unit][3]), \
+  .tod_count   (tod_count[unit]),    \
+  .prx_data    (prx_data[unit]),     \
+  .prx_valid   (prx_valid[unit]),    \
+  .ptx_data    (ptx_data[unit]),     \
+  .ptx_valid   (ptx_valid[unit]),    \
+  .clk_ptx     (clk_ptx[unit]),      \
+  .paddr       (paddr[unit]),        \
+  .psel        (psel[unit]),         \
+  .penable     (penable[unit]),      \
+  .pwrite      (pwrite[unit]),       \
+  .pwdata      (pwdata[unit]),       \
+  .pstrb       (4'hF),               \
+  .pprot       (3'd0),               \
+  .prdata      (prdata[unit]),       \
+  .pready      (pready[unit]),       \
+  .pslverr     (pslverr[unit]),      \
+  .irq         ()
+
 module two_unit_tb;
 
   localparam int UNITS = 2;
@@ -10,6 +61,11 @@ module two_unit_tb;
   localparam int GAP_BLOCKS = 20;
   localparam int PERIODS = 80;
   localparam real TICK_NS = 3.2;
+`ifdef ROUTED_UNIT
+  localparam int ROUTED = `ROUTED_UNIT;
+`else
+  localparam int ROUTED = -1;
+`endif
 
   // Run options
   string   mode_name = "a";
@@ -22,6 +78,7 @@ module two_unit_tb;
   int      release_delay = 0;
   bit      gap_ahead = 0;
   string   case_name = "";
+  int      seed_state;
 
   // Clocks, resets and static inputs
   logic clk_pll_a [UNITS];
@@ -67,8 +124,8 @@ module two_unit_tb;
   longint  next_index [PHYS];
   longint  expected_index [PHYS];
   bit      started [PHYS];
-  realtime departure [PHYS][int];
-  int      released_count [int];
+  realtime departure [PHYS][PERIODS];
+  int      released_count [PERIODS];
   int      errors = 0;
   int      positions_measured = 0;
   int      first_full = -1;
@@ -170,7 +227,9 @@ module two_unit_tb;
     rate_sel = mode_b;
     spacing = mode_b ? SPACING_B : SPACING_A;
     slot_ns = (mode_b ? 1.28 : 0.64) / (1.0 + real'(ppm) * 1.0e-6);
-    void'($urandom(seed));
+    // Seed from a copy, since Icarus writes the generator state back
+    seed_state = seed;
+    void'($urandom(seed_state));
     for (int p = 0; p < PHYS; p++) begin
       phy_skew_ns[p] = skew_scale * skew_share[p] * (mode_b ? 1100.0 : 500.0);
       for (int j = 0; j < PERIODS; j++)
@@ -236,6 +295,16 @@ module two_unit_tb;
 
   always #5 pclk = ~pclk;
 
+`ifdef ROUTED_UNIT
+  // Report progress, since a netlist run is slow
+  initial begin
+    forever begin
+      #2000;
+      note($sformatf("%0d positions measured so far", positions_measured));
+    end
+  end
+
+`endif
   // Delay each peer link direction by 80 ns, clock and data alike
   for (genvar u = 0; u < UNITS; u++) begin : g_link
     peer_link_delay u_link (
@@ -258,56 +327,28 @@ module two_unit_tb;
       pwdata[u] = '0;
     end
 
-    flexe_deskew u_dut (
-      .clk_pll_a   (clk_pll_a[u]),
-      .clk_pll_b   (clk_pll_b[u]),
-      .clk_scan    (1'b0),
-      .clk_tod     (clk_tod[u]),
-      .clk_prx     (clk_prx[u]),
-      .pclk        (pclk),
-      .rst_core_n  (rst_n),
-      .rst_tod_n   (rst_n),
-      .rst_prx_n   (rst_n),
-      .presetn     (rst_n),
-      .rate_sel    (rate_sel),
-      .test_mode   (1'b0),
-      .scan_enable (1'b0),
-      .scan_in     (19'd0),
-      .scan_out    (),
-      .ing0_block  (ing_block[u][0]),
-      .ing0_valid  (ing_valid[u][0]),
-      .ing1_block  (ing_block[u][1]),
-      .ing1_valid  (ing_valid[u][1]),
-      .ing2_block  (ing_block[u][2]),
-      .ing2_valid  (ing_valid[u][2]),
-      .ing3_block  (ing_block[u][3]),
-      .ing3_valid  (ing_valid[u][3]),
-      .egr0_block  (egr_block[u][0]),
-      .egr0_valid  (egr_valid[u][0]),
-      .egr1_block  (egr_block[u][1]),
-      .egr1_valid  (egr_valid[u][1]),
-      .egr2_block  (egr_block[u][2]),
-      .egr2_valid  (egr_valid[u][2]),
-      .egr3_block  (egr_block[u][3]),
-      .egr3_valid  (egr_valid[u][3]),
-      .tod_count   (tod_count[u]),
-      .prx_data    (prx_data[u]),
-      .prx_valid   (prx_valid[u]),
-      .ptx_data    (ptx_data[u]),
-      .ptx_valid   (ptx_valid[u]),
-      .clk_ptx     (clk_ptx[u]),
-      .paddr       (paddr[u]),
-      .psel        (psel[u]),
-      .penable     (penable[u]),
-      .pwrite      (pwrite[u]),
-      .pwdata      (pwdata[u]),
-      .pstrb       (4'hF),
-      .pprot       (3'd0),
-      .prdata      (prdata[u]),
-      .pready      (pready[u]),
-      .pslverr     (pslverr[u]),
-      .irq         ()
-    );
+    // Pick the routed netlist for one unit when ROUTED_UNIT is defined.
+    // Its flat registers keep only QN, so the probes take the inverse.
+    logic        probe_clk;
+    logic        probe_armed;
+    logic [47:0] probe_target;
+    logic [47:0] probe_tod;
+
+    if (u == ROUTED) begin : g_dut
+`ifdef ROUTED_UNIT
+      flexe_deskew_routed u_dut (`UNIT_PORTS(u));
+`ifdef SDF_FILE
+      initial $sdf_annotate(`SDF_FILE, u_dut);
+`endif
+`include "routed_probes.svh"
+`endif
+    end else begin : g_dut
+      flexe_deskew u_dut (`UNIT_PORTS(u));
+      assign probe_clk = u_dut.clk_core;
+      assign probe_armed = u_dut.u_align_ctrl.armed;
+      assign probe_target = u_dut.u_align_ctrl.target;
+      assign probe_tod = u_dut.tod;
+    end
 
     // Feed each PHY the blocks that have arrived, at most two a cycle
     for (genvar l = 0; l < 4; l++) begin : g_ingress
@@ -346,19 +387,19 @@ module two_unit_tb;
     logic [47:0] tod_before = '0;
     logic [47:0] slack_target = '0;
 
-    always @(posedge u_dut.clk_core)
+    always @(posedge probe_clk)
       core_rise = $realtime;
 
-    always @(negedge u_dut.clk_core) begin
+    always @(negedge probe_clk) begin
       logic armed_now;
       logic [47:0] tod_now;
-      armed_now = u_dut.u_align_ctrl.armed;
-      tod_now = u_dut.tod;
+      armed_now = probe_armed;
+      tod_now = probe_tod;
       if (tod_now != tod_before)
         tod_changed_at = core_rise;
       if (armed_now && !armed_before) begin
         armed_at = core_rise;
-        slack_target = u_dut.u_align_ctrl.target;
+        slack_target = probe_target;
         slack_open = 1;
 
         // Date a target already reached from the last change of the copy
@@ -373,6 +414,23 @@ module two_unit_tb;
       armed_before = armed_now;
       tod_before = tod_now;
     end
+
+`ifdef SDF_FILE
+    // Stop a netlist run at once when its flip-flops switch without delay,
+    // because Icarus reads a file that names none of them without a complaint
+    if (u == ROUTED) begin : g_delay_check
+      initial begin
+        @(posedge rst_n);
+        @(probe_tod);
+        note($sformatf("unit %0d time-of-day copy changes %0.4f ns after clk_core", u, $realtime - core_rise));
+        if ($realtime - core_rise < 0.01) begin
+          fail("the clock-to-output delay is under 10 ps, so the SDF delays were not annotated");
+          $display("two_unit %s: FAIL, no SDF delays on the routed unit", case_name);
+          $fatal(1, "two_unit %s failed", case_name);
+        end
+      end
+    end
+`endif
   end
 
   task automatic record_slack(input int u, input real slack, input logic [47:0] target);
@@ -450,9 +508,12 @@ module two_unit_tb;
   task automatic record_departure(input int p, input int position, input realtime at);
     real earliest;
     real latest;
+    if (position < 0 || position >= PERIODS) begin
+      fail($sformatf("PHY %0d overhead block of position %0d, beyond the far end's %0d periods", p, position,
+                     PERIODS));
+      return;
+    end
     departure[p][position] = at;
-    if (!released_count.exists(position))
-      released_count[position] = 0;
     released_count[position]++;
     if (released_count[position] < PHYS)
       return;
@@ -580,7 +641,7 @@ module two_unit_tb;
 
     // Every position after the first must leave all eight PHYs
     foreach (released_count[position]) begin
-      if (released_count[position] != PHYS)
+      if (released_count[position] != 0 && released_count[position] != PHYS)
         fail($sformatf("position %0d left only %0d of %0d PHYs", position, released_count[position], PHYS));
     end
     if (first_full >= 0 && last_full - first_full + 1 != positions_measured)
