@@ -7,18 +7,22 @@ NETLIST=${NETLIST:-}
 SDF=${SDF:-}
 CORNER=${CORNER:-}
 ROUTED_UNIT=${ROUTED_UNIT:-0}
-if [ -z "$NETLIST" ]; then
-  BUILD=${BUILD:-build/results/two_unit}
-else
+SIMULATOR=${SIMULATOR:-verilator}
+[ -n "$NETLIST" ] && SIMULATOR=icarus
+if [ -n "$NETLIST" ]; then
   BUILD=${BUILD:-build/results/two_unit_netlist${CORNER:+_$CORNER}_unit$ROUTED_UNIT}
+elif [ "$SIMULATOR" = icarus ]; then
+  BUILD=${BUILD:-build/results/two_unit_icarus}
+else
+  BUILD=${BUILD:-build/results/two_unit}
 fi
 mkdir -p "$BUILD"
 JOBS=${JOBS:-1}
 SUMMARY=$BUILD/summary.txt
 
 # Build the bench once for every case, on the RTL with Verilator, or with
-# one unit as a routed netlist with Icarus
-if [ -z "$NETLIST" ]; then
+# Icarus, where one unit can be a routed netlist
+if [ "$SIMULATOR" = verilator ]; then
   echo "two_unit: building with Verilator in $BUILD"
   if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
       --top-module two_unit_tb -Mdir "$BUILD/obj" -o two_unit_sim \
@@ -31,21 +35,40 @@ if [ -z "$NETLIST" ]; then
   SIM=("$BUILD/obj/two_unit_sim")
   TIMEOUT=${TIMEOUT:-600}
   echo "two_unit on the RTL" > "$SUMMARY"
-else
-  for file in "$NETLIST" "$SDF"; do
-    if [ ! -f "$file" ]; then
-      echo "two_unit: FAIL, ${file:-the SDF file} is missing (set NETLIST and SDF)"
+elif [ "$SIMULATOR" = icarus ]; then
+  ROUTED_FILES=()
+  if [ -n "$NETLIST" ]; then
+    for file in "$NETLIST" "$SDF"; do
+      if [ ! -f "$file" ]; then
+        echo "two_unit: FAIL, ${file:-the SDF file} is missing (set NETLIST and SDF)"
+        exit 1
+      fi
+    done
+    if [ "$ROUTED_UNIT" != 0 ] && [ "$ROUTED_UNIT" != 1 ]; then
+      echo "two_unit: FAIL, ROUTED_UNIT is $ROUTED_UNIT, not 0 or 1"
       exit 1
     fi
-  done
-  if [ "$ROUTED_UNIT" != 0 ] && [ "$ROUTED_UNIT" != 1 ]; then
-    echo "two_unit: FAIL, ROUTED_UNIT is $ROUTED_UNIT, not 0 or 1"
-    exit 1
+    {
+      echo "two_unit with unit $ROUTED_UNIT as a netlist${CORNER:+, $CORNER corner}"
+      sha256sum "$NETLIST" "$SDF"
+    } > "$SUMMARY"
+
+    # Rename the netlist's top and keep only the flip-flop delays
+    python3 tests/two_unit/routed_copy.py "$NETLIST" "$SDF" "$BUILD/netlist.v" "$BUILD/netlist.sdf" || exit 1
+    ROUTED_FILES=("-DROUTED_UNIT=$ROUTED_UNIT" "-DSDF_FILE=\"$BUILD/netlist.sdf\"" "$BUILD/netlist.v")
+
+    # Point the epoch probe at the routed unit's flat registers
+    {
+      echo "assign probe_clk = u_dut.u_clock_reset__u_scan_mux__u_join.Y;"
+      echo "assign probe_armed = ~u_dut.u_align_ctrl__armed.QN;"
+      for bit in $(seq 0 47); do
+        echo "assign probe_target[$bit] = ~u_dut.u_align_ctrl__target_${bit}_.QN;"
+        echo "assign probe_tod[$bit] = ~u_dut.u_tod_sync__tod_${bit}_.QN;"
+      done
+    } > "$BUILD/routed_probes.svh"
+  else
+    echo "two_unit on the RTL with Icarus" > "$SUMMARY"
   fi
-  {
-    echo "two_unit with unit $ROUTED_UNIT as a netlist${CORNER:+, $CORNER corner}"
-    sha256sum "$NETLIST" "$SDF"
-  } > "$SUMMARY"
 
   # Write the RTL unit as plain Verilog, since Icarus does not parse the
   # RTL. The kit cells and SRAMs stay as instances of their models.
@@ -67,32 +90,21 @@ else
     exit 1
   fi
   { echo '`timescale 1ns/1ps'; cat "$BUILD/rtl_body.v"; } > "$BUILD/rtl.v"
-
-  # Prepare the cell models and the routed copy with its delays
   python3 tests/mode_switch/cell_models.py "$BUILD/cells.v" || exit 1
-  python3 tests/two_unit/routed_copy.py "$NETLIST" "$SDF" "$BUILD/netlist.v" "$BUILD/netlist.sdf" || exit 1
 
-  # Point the epoch probe at the routed unit's flat registers
-  {
-    echo "assign probe_clk = u_dut.u_clock_reset__u_scan_mux__u_join.Y;"
-    echo "assign probe_armed = ~u_dut.u_align_ctrl__armed.QN;"
-    for bit in $(seq 0 47); do
-      echo "assign probe_target[$bit] = ~u_dut.u_align_ctrl__target_${bit}_.QN;"
-      echo "assign probe_tod[$bit] = ~u_dut.u_tod_sync__tod_${bit}_.QN;"
-    done
-  } > "$BUILD/routed_probes.svh"
-
-  echo "two_unit: building unit 0 and unit 1 with $NETLIST as unit $ROUTED_UNIT, delays from $SDF"
+  echo "two_unit: building with Icarus in $BUILD${NETLIST:+, unit $ROUTED_UNIT from $NETLIST with delays from $SDF}"
   if ! iverilog -g2012 -gspecify -ginterconnect -o "$BUILD/two_unit.vvp" -s two_unit_tb -I "$BUILD" \
-      "-DROUTED_UNIT=$ROUTED_UNIT" "-DSDF_FILE=\"$BUILD/netlist.sdf\"" \
-      "$BUILD/cells.v" tests/two_unit/sram_models.sv tests/two_unit/peer_link_delay.sv \
-      "$BUILD/rtl.v" "$BUILD/netlist.v" tests/two_unit/two_unit_tb.sv > "$BUILD/build.log" 2>&1; then
+      "$BUILD/cells.v" tests/two_unit/sram_models.sv tests/two_unit/peer_link_delay.sv "$BUILD/rtl.v" \
+      "${ROUTED_FILES[@]}" tests/two_unit/two_unit_tb.sv > "$BUILD/build.log" 2>&1; then
     grep -v -i 'warning\|sorry: ifnone' "$BUILD/build.log" | tail -20
     echo "two_unit: FAIL, the bench did not build"
     exit 1
   fi
   SIM=(stdbuf -oL vvp -n "$BUILD/two_unit.vvp")
   TIMEOUT=${TIMEOUT:-14400}
+else
+  echo "two_unit: FAIL, SIMULATOR is $SIMULATOR, not verilator or icarus"
+  exit 1
 fi
 
 # Run one case and keep its log
@@ -112,8 +124,11 @@ run_case() {
     echo "two_unit: $name: FAIL, the SDF delays were not annotated"
     status=1
   fi
+  local verdict=PASS
+  [ $status -ne 0 ] && verdict=FAIL
+  [ $status -eq 124 ] && verdict="FAIL, timed out"
   {
-    echo "case $name: status $status after $seconds s"
+    echo "case $name: $verdict after $seconds s"
     grep '^RESULT' "$log"
   } > "$BUILD/$name.summary"
   return $status
@@ -193,8 +208,8 @@ run_named_case() {
   return $failed
 }
 
-# A netlist run covers two overhead periods after the first position
-if [ -z "$NETLIST" ]; then
+# An Icarus run covers two overhead periods after the first position
+if [ "$SIMULATOR" = verilator ]; then
   CASES=${CASES:-"mode_a_p100 mode_a_m100 mode_b_p100 mode_b_m100 mode_a_phases mode_b_phases tod_skew_5ns
     mode_a_gap_ahead mode_a_gap_ahead_m100 mode_b_gap_ahead mode_a_gap_ahead_reset_delay mode_a_late_epoch"}
 else
