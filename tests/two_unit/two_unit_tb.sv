@@ -79,6 +79,7 @@ module two_unit_tb;
   bit      gap_ahead = 0;
   string   case_name = "";
   int      seed_state;
+  bit      options_read = 0;
 
   // Clocks, resets and static inputs
   logic clk_pll_a [UNITS];
@@ -251,12 +252,15 @@ module two_unit_tb;
                    pll_b_phase[1] - pll_b_phase[0]));
     if (gap_ahead)
       note("gap of PHY 4, the latest, just ahead of its overhead block in every period");
+    options_read = 1;
   end
 
-  // Generate each unit's PLLs from absolute edge times
+  // Generate each unit's PLLs from absolute edge times. Every generator
+  // waits for the options, since Icarus may start it before they are read.
   for (genvar u = 0; u < UNITS; u++) begin : g_clocks
     initial begin
       clk_pll_a[u] = 1'b0;
+      wait (options_read);
       for (longint k = 0; ; k++) begin
         #(pll_a_phase[u] + real'(k) * 0.4444 - $realtime);
         clk_pll_a[u] = ~clk_pll_a[u];
@@ -265,6 +269,7 @@ module two_unit_tb;
 
     initial begin
       clk_pll_b[u] = 1'b0;
+      wait (options_read);
       for (longint k = 0; ; k++) begin
         #(pll_b_phase[u] + real'(k) * 0.8 - $realtime);
         clk_pll_b[u] = ~clk_pll_b[u];
@@ -279,9 +284,10 @@ module two_unit_tb;
     // Board time of day, delayed by this unit's own clk_tod skew
     initial begin
       real skew;
-      skew = (u == 1) ? tod_skew_ns : 0.0;
       clk_tod[u] = 1'b0;
       tod_count[u] = 48'h0123_4567_0000;
+      wait (options_read);
+      skew = (u == 1) ? tod_skew_ns : 0.0;
       for (longint k = 0; ; k++) begin
         #(0.8 + skew + real'(k) * TICK_NS - $realtime);
         clk_tod[u] = 1'b1;
