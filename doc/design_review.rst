@@ -307,3 +307,13 @@ Layout
      - Clock wires estimated on M7, within 7.5 ps of extraction per region, and each
        matching round fills at most 70% of what a region lacks.
      - the project's clock check on layout 2c (``runs/clock_tree.rst``)
+   * - DR-29
+     - low
+     - The Liberty views gave the forwarded clock's output ``clk_ptx`` arcs related to
+       its own generated clock, whose fall values changed between sessions on the
+       same layout (3.99 ps and 8.87 ps at SS), so a clean rebuild of the views
+       differed from the committed ones and a chip timed with them would read a
+       delay that no path has.
+     - ``flow/views.tcl`` removes the pin's arcs, and the integration notes give the
+       forwarded clock's delay from the routed database.
+     - ``signoff`` rebuilt in the clean-clone run (``runs/clean_signoff.rst``)

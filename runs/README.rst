@@ -122,6 +122,16 @@ Runs
      - 0
      - 0 (router and deck)
      - 13,328
+   * - clean-clone ``make signoff`` (1ddd8e8, views and sign-off again at b0245ab),
+       SIGNOFF PASS, release run PASS
+     - :doc:`clean_signoff`
+     - detailed route, GDS, full sign-off, release
+     - +20.3 (sign-off)
+     - 0
+     - +4.39 (FF, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 13,328
    * - scan enable tree, region stitching (72d0079)
      - :doc:`scan_enable_tree`
      - placement

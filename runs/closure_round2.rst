@@ -263,4 +263,7 @@ The worst path of each mode and corner:
      - 0.71 ps
 
 Not run in this round: a literal ``make signoff`` from a clean clone, and a
-run of one unit as the routed netlist over two overhead periods.
+run of one unit as the routed netlist over two overhead periods. Both were
+run afterwards on this layout: :doc:`clean_signoff` rebuilt it byte for byte
+from an empty folder, and ``tests/two_unit/README.rst`` records the two-unit
+test with either unit as its routed netlist.
