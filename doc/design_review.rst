@@ -317,3 +317,44 @@ Layout
      - ``flow/views.tcl`` removes the pin's arcs, and the integration notes give the
        forwarded clock's delay from the routed database.
      - ``signoff`` rebuilt in the clean-clone run (``runs/clean_signoff.rst``)
+
+Clock gating (release 1.1)
+--------------------------
+
+Release 1.1 brings clock gates back under the regional tree to cut power.
+The gating plan was reviewed in the same way before its RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-30
+     - high
+     - A draft forced every gate open during its domain's reset. In mode A the core
+       holds the latest local timestamp for clk_tod, and ``rst_core_n`` is asserted
+       alone 5 core cycles after the request. The forced gate lets the data-only
+       held register load its D in every reset cycle, so clk_tod captures a different
+       or torn value 6.4 to 9.6 ns after the request and sends it to a sister chip
+       that is not in reset, whose earliest PHY then overflows. The same tears a
+       snapshot read over APB and, with ``rst_tod_n`` alone, the epoch.
+     - A gate drives either reset registers or data-only registers, never both. Only
+       gates over reset registers are forced open in reset. Data-only gates keep
+       their functional enable, which is low in reset. The held word of each crossing
+       is data-only and a one-bit valid flag, cleared in the source's reset, decides
+       whether the destination takes it.
+     - not yet run: bench runs with each reset alone asserted in each cycle of each
+       held-data transfer, on the RTL and on the netlist
+   * - DR-31
+     - low
+     - The released core of 256.6 x 183.3 um holds release 1.0's 83,148 cells at 53%.
+       Removing up to 11,000 multiplexer cells frees about 1,000 um2, so the same
+       outline would start at about 51% utilization.
+     - The outline is set again from release 1.1's own synthesis at 53% and 1.4:1,
+       with the same pin order on each edge. The die-area goal still bounds it.
+     - not yet run: the project's floorplan check and ``signoff`` goals on the
+       release 1.1 layout

@@ -212,8 +212,10 @@ run records only.
 Not run
 -------
 
-No run was made from an empty folder at b0245ab itself, since the stages
-that it would rebuild are the ones that the first run built at 1ddd8e8 from
-nothing, with the same inputs, and the full chain takes 3 h 19 min. The
-clone had no locked limits beside it, so its lock check had nothing to
-compare; the release run compared them and passed.
+A clean-checkout run of b0245ab on 2026-12-26 then did what the two runs
+above did in two steps: a fresh checkout at b0245ab, an empty build folder,
+the locked limits beside it and ``make signoff`` at ``THREADS=8``. It exited
+0 in 3 h 37 min with SIGNOFF PASS (30 checks, lock and record included) and
+every project check passing, at the figures above (setup +20.3 ps, hold
++4.39 ps, skew 61.0 ps, insertion 320.4 ps, IR 0.85% and 0.87%, die
+48,983 um2, 412.43 Gb/s). Its logs are not in the repository.
