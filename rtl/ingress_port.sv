@@ -4,6 +4,7 @@ module ingress_port (
   input  logic         clk,
   input  logic         port_rst_n,
   input  logic         rst_n,
+  input  logic         scan_enable,
   input  logic [131:0] ing_block,
   input  logic [1:0]   ing_valid,
   input  logic         mode_b,
@@ -181,10 +182,17 @@ module ingress_port (
   end
 
   // Take the timestamp at I2 on every PHY
-  always_ff @(posedge clk) begin
-    if (seen) begin
-      oh_timestamp <= tod;
-    end
+  logic timestamp_clk;
+
+  clock_gate u_oh_timestamp_gate (
+    .clk(clk),
+    .enable(seen),
+    .test_enable(scan_enable),
+    .gated_clk(timestamp_clk)
+  );
+
+  always_ff @(posedge timestamp_clk) begin
+    oh_timestamp <= tod;
   end
 
   // I2 blocks and markers

@@ -6,6 +6,7 @@ module phy_lane #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
+  input  logic         scan_enable,
   input  logic [131:0] ing_block,
   input  logic [1:0]   ing_valid,
   output logic [131:0] egr_block,
@@ -83,6 +84,7 @@ module phy_lane #(
     .clk(clk),
     .port_rst_n(port_rst_n),
     .rst_n(ingress_rst_n),
+    .scan_enable(scan_enable),
     .ing_block(ing_block),
     .ing_valid(ing_valid),
     .mode_b(mode_b),
@@ -109,6 +111,7 @@ module phy_lane #(
   ) u_write (
     .clk(clk),
     .rst_n(write_rst_n),
+    .scan_enable(scan_enable),
     .block(block),
     .block_valid(block_valid),
     .block_marker(block_marker),
@@ -147,6 +150,7 @@ module phy_lane #(
   phy_buffer u_buffer (
     .clk(clk),
     .rst_n(buffer_rst_n),
+    .scan_enable(scan_enable),
     .write_slot(slot_write),
     .staging_valid(staging_valid),
     .staging_word(staging_word),
@@ -187,6 +191,7 @@ module phy_lane #(
   ) u_read (
     .clk(clk),
     .rst_n(read_rst_n),
+    .scan_enable(scan_enable),
     .flush(flush),
     .read_data(read_data),
     .read_issued(read_issued),

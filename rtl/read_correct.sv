@@ -5,6 +5,7 @@ module read_correct #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_enable,
   input  logic         flush,
   input  logic [287:0] read_data,
   input  logic         read_issued,
@@ -70,6 +71,7 @@ module read_correct #(
   secded_decode u_decode (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_enable(scan_enable),
     .flush(flush),
     .word_valid(output_valid),
     .word_count(output_counted),
@@ -134,11 +136,17 @@ module read_correct #(
   end
 
   // A release that takes its first block from a new word moves it into entry 0
+  logic current_clk;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      current_word <= next_word;
-    end
+  clock_gate u_current_word_gate (
+    .clk(clk),
+    .enable(advance),
+    .test_enable(scan_enable),
+    .gated_clk(current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current_word <= next_word;
   end
 
   // Hold the corrected word until it advances or moves on
@@ -168,6 +176,7 @@ module read_correct #(
     ) u_queue (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_enable(scan_enable),
       .flush(flush),
       .push(move),
       .push_data(word),

@@ -3,6 +3,7 @@
 module secded_decode (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_enable,
   input  logic         flush,
   input  logic         word_valid,
   input  logic         word_count,
@@ -112,10 +113,17 @@ module secded_decode (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_q) begin
-      corrected_data <= data_q ^ flip;
-    end
+  logic corrected_clk;
+
+  clock_gate u_corrected_data_gate (
+    .clk(clk),
+    .enable(valid_q),
+    .test_enable(scan_enable),
+    .gated_clk(corrected_clk)
+  );
+
+  always_ff @(posedge corrected_clk) begin
+    corrected_data <= data_q ^ flip;
   end
 
 endmodule

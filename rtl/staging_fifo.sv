@@ -6,6 +6,7 @@ module staging_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_enable,
   input  logic             flush,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -39,12 +40,33 @@ module staging_fifo #(
     end
   end
 
+  // Gate each entry on its own fill or shift
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    always_ff @(posedge clk) begin
-      if (target[i]) begin
+    logic load;
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(scan_enable),
+      .gated_clk(entry_clk)
+    );
+
+    if (i + 1 < ENTRIES) begin : g_shift
+      assign load = target[i] || pop;
+
+      always_ff @(posedge entry_clk) begin
+        if (target[i]) begin
+          entry[i] <= push_data;
+        end else begin
+          entry[i] <= entry[i + 1];
+        end
+      end
+    end else begin : g_last
+      assign load = target[i];
+
+      always_ff @(posedge entry_clk) begin
         entry[i] <= push_data;
-      end else if (pop && i + 1 < ENTRIES) begin
-        entry[i] <= entry[(i + 1) % ENTRIES];
       end
     end
   end

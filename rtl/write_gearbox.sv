@@ -5,6 +5,7 @@ module write_gearbox #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_enable,
   input  logic [131:0] block,
   input  logic [1:0]   block_valid,
   input  logic [1:0]   block_marker,
@@ -42,18 +43,30 @@ module write_gearbox #(
     end
   end
 
+  // Gate each slot on the block that lands in it
+  // Only the second block of a completing pair carries over, into slot 0.
   for (genvar j = 0; j < 3; j++) begin : g_slot
-    always_ff @(posedge clk) begin
-      if (complete) begin
-        // Only the second block of a completing pair carries over
-        if (j == 0 && fill == 2'd3 && count == 2'd2) begin
-          slot[j] <= incoming[1];
-        end
-      end else if (count != 2'd0 && fill == 2'(j)) begin
-        slot[j] <= incoming[0];
-      end else if (count == 2'd2 && fill + 2'd1 == 2'(j)) begin
-        slot[j] <= incoming[1];
-      end
+    logic take_first;
+    logic take_second;
+    logic slot_clk;
+
+    assign take_first = !complete && count != 2'd0 && fill == 2'(j);
+
+    if (j == 0) begin : g_carry
+      assign take_second = complete && fill == 2'd3 && count == 2'd2;
+    end else begin : g_pair
+      assign take_second = !complete && count == 2'd2 && fill + 2'd1 == 2'(j);
+    end
+
+    clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(take_first || take_second),
+      .test_enable(scan_enable),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot[j] <= take_first ? incoming[0] : incoming[1];
     end
   end
 
@@ -77,13 +90,20 @@ module write_gearbox #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (complete) begin
-      for (int j = 0; j < 4; j++) begin
-        word[64*j +: 64] <= part[j][63:0];
-        word[256 + 2*j +: 2] <= part[j][65:64];
-        word[264 + j] <= part[j][66];
-      end
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(complete),
+    .test_enable(scan_enable),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    for (int j = 0; j < 4; j++) begin
+      word[64*j +: 64] <= part[j][63:0];
+      word[256 + 2*j +: 2] <= part[j][65:64];
+      word[264 + j] <= part[j][66];
     end
   end
 
@@ -122,12 +142,20 @@ module write_gearbox #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (inject && !armed) begin
-      armed_double <= inject_double;
-      low_group <= 8'b1 << inject_position[2:0];
-      middle_group <= 8'b1 << inject_position[5:3];
-    end
+  // Gate the data-only injection registers
+  logic injection_clk;
+
+  clock_gate u_injection_gate (
+    .clk(clk),
+    .enable(inject && !armed),
+    .test_enable(scan_enable),
+    .gated_clk(injection_clk)
+  );
+
+  always_ff @(posedge injection_clk) begin
+    armed_double <= inject_double;
+    low_group <= 8'b1 << inject_position[2:0];
+    middle_group <= 8'b1 << inject_position[5:3];
   end
 
   // Flip bit P, and bit P+1 modulo 288 for a double error
@@ -148,6 +176,7 @@ module write_gearbox #(
   ) u_staging (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_enable(scan_enable),
     .flush(1'b0),
     .push(word_valid),
     .push_data({word[267:264], encoded ^ flip}),
