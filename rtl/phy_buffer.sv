@@ -3,7 +3,6 @@
 module phy_buffer (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_enable,
   input  logic         write_slot,
   input  logic         staging_valid,
   input  logic [287:0] staging_word,
@@ -164,8 +163,10 @@ module phy_buffer (
       write_word <= 9'd0;
       anchor_valid <= 1'b0;
       anchor <= 11'd0;
+      anchor_written <= 16'd0;
       aligned <= 1'b0;
       release_pointer <= 11'd0;
+      written <= 16'd0;
       fill_level <= 11'd0;
       overflow <= 1'b0;
       underrun <= 1'b0;
@@ -179,19 +180,27 @@ module phy_buffer (
       if (new_anchor) begin
         anchor_valid <= 1'b1;
         anchor <= {write_word, new_offset};
+        anchor_written <= 16'd4 - {14'd0, new_offset};
       end else if (!flush && release_oh) begin
         anchor_valid <= 1'b0;
       end else if (write_now && !aligned && buffer_full) begin
         anchor_valid <= 1'b0;
+      end else if (write_now) begin
+        anchor_written <= anchor_written + 16'd4;
       end
 
       if (flush) begin
         aligned <= 1'b0;
+        written <= 16'd0;
       end else if (release_oh) begin
         aligned <= 1'b1;
         release_pointer <= release_end;
+        written <= anchor_written + (write_now ? 16'd4 : 16'd0);
       end else begin
         release_pointer <= release_end;
+        if (aligned && write_now) begin
+          written <= written + 16'd4;
+        end
       end
 
       fill_level <= holding ? written_end - oldest : 11'd0;
@@ -200,68 +209,6 @@ module phy_buffer (
       // Check a release against the written blocks one cycle later
       checked <= active && !release_oh;
       underrun <= checked && aligned && shortfall != 11'd0 && !shortfall[10];
-    end
-  end
-
-  // Track a full buffer behind the anchor one cycle early
-  // Without an alignment the anchor is the oldest block, so this equals
-  // buffer_full there, and the subtraction stays off the gate enable below.
-  logic       anchor_full;
-  logic [8:0] anchor_distance;
-
-  assign anchor_distance = write_word + {8'd0, write_now} - anchor[10:2];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || new_anchor) begin
-      anchor_full <= 1'b0;
-    end else begin
-      anchor_full <= anchor_distance[8];
-    end
-  end
-
-  // Count blocks written since the anchor
-  logic anchor_load;
-  logic anchor_written_clk;
-
-  assign anchor_load = new_anchor || (write_now && (flush || !release_oh) && (aligned || !anchor_full));
-
-  clock_gate u_anchor_written_gate (
-    .clk(clk),
-    .enable(anchor_load || !rst_n),
-    .test_enable(scan_enable),
-    .gated_clk(anchor_written_clk)
-  );
-
-  always_ff @(posedge anchor_written_clk) begin
-    if (!rst_n) begin
-      anchor_written <= 16'd0;
-    end else if (new_anchor) begin
-      anchor_written <= 16'd4 - {14'd0, new_offset};
-    end else begin
-      anchor_written <= anchor_written + 16'd4;
-    end
-  end
-
-  // Count blocks written since the aligned anchor
-  logic written_load;
-  logic written_clk;
-
-  assign written_load = flush || release_oh || (aligned && write_now);
-
-  clock_gate u_written_gate (
-    .clk(clk),
-    .enable(written_load || !rst_n),
-    .test_enable(scan_enable),
-    .gated_clk(written_clk)
-  );
-
-  always_ff @(posedge written_clk) begin
-    if (!rst_n || flush) begin
-      written <= 16'd0;
-    end else if (release_oh) begin
-      written <= anchor_written + (write_now ? 16'd4 : 16'd0);
-    end else begin
-      written <= written + 16'd4;
     end
   end
 
@@ -283,8 +230,6 @@ module phy_buffer (
     if (rst_n && reset_taken) begin
       assert (!merged || (release_oh && read_word == deferred_word))
         else $error("phy_buffer: two reads need the same read slot");
-      assert (anchor_full == (9'(write_word - anchor[10:2]) >= 9'd256))
-        else $error("phy_buffer: early fullness differs from the anchor distance");
     end
   end
 `endif

@@ -150,7 +150,6 @@ module phy_lane #(
   phy_buffer u_buffer (
     .clk(clk),
     .rst_n(buffer_rst_n),
-    .scan_enable(scan_enable),
     .write_slot(slot_write),
     .staging_valid(staging_valid),
     .staging_word(staging_word),

@@ -42,8 +42,9 @@ module staging_fifo #(
 
   // Gate each entry on its own fill or shift
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    logic load;
-    logic entry_clk;
+    logic             load;
+    logic             entry_clk;
+    logic [WIDTH-1:0] stored;
 
     clock_gate u_entry_gate (
       .clk(clk),
@@ -57,18 +58,20 @@ module staging_fifo #(
 
       always_ff @(posedge entry_clk) begin
         if (target[i]) begin
-          entry[i] <= push_data;
+          stored <= push_data;
         end else begin
-          entry[i] <= entry[i + 1];
+          stored <= entry[i + 1];
         end
       end
     end else begin : g_last
       assign load = target[i];
 
       always_ff @(posedge entry_clk) begin
-        entry[i] <= push_data;
+        stored <= push_data;
       end
     end
+
+    assign entry[i] = stored;
   end
 
 `ifndef SYNTHESIS

@@ -46,9 +46,10 @@ module write_gearbox #(
   // Gate each slot on the block that lands in it
   // Only the second block of a completing pair carries over, into slot 0.
   for (genvar j = 0; j < 3; j++) begin : g_slot
-    logic take_first;
-    logic take_second;
-    logic slot_clk;
+    logic        take_first;
+    logic        take_second;
+    logic        slot_clk;
+    logic [66:0] held;
 
     assign take_first = !complete && count != 2'd0 && fill == 2'(j);
 
@@ -66,8 +67,10 @@ module write_gearbox #(
     );
 
     always_ff @(posedge slot_clk) begin
-      slot[j] <= take_first ? incoming[0] : incoming[1];
+      held <= take_first ? incoming[0] : incoming[1];
     end
+
+    assign slot[j] = held;
   end
 
   for (genvar j = 0; j < 4; j++) begin : g_part
