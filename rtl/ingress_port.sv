@@ -39,15 +39,16 @@ module ingress_port (
     port_block <= ing_block;
   end
 
-  // I1 pattern match and first half of the CRC trees
+  // I1 pattern match and CRC check
+  // The CRC compare is registered here, one stage ahead of the lock walk,
+  // so that the timestamp gate's enable is a few levels after a register.
   logic [1:0]   pattern;
   logic [1:0][15:0] early_sum;
   logic [1:0][15:0] late_sum;
   logic [131:0]     s1_block;
   logic [1:0]       s1_valid;
   logic [1:0]       s1_pattern;
-  logic [1:0][15:0] s1_early;
-  logic [1:0][15:0] s1_late;
+  logic [1:0]       s1_match;
 
   for (genvar i = 0; i < 2; i++) begin : g_block
     crc16_check u_crc (
@@ -72,11 +73,11 @@ module ingress_port (
   always_ff @(posedge clk) begin
     s1_block <= port_block;
     s1_pattern <= pattern;
-    s1_early <= early_sum;
-    s1_late <= late_sum;
+    s1_match[0] <= early_sum[0] == late_sum[0];
+    s1_match[1] <= early_sum[1] == late_sum[1];
   end
 
-  // I2 CRC compare and lock
+  // I2 lock and marker
   logic [1:0]  good;
   logic [1:0]  bad_crc;
   logic        locked_q;
@@ -97,8 +98,8 @@ module ingress_port (
   logic [1:0]  expected_next;
 
   for (genvar i = 0; i < 2; i++) begin : g_check
-    assign good[i] = s1_valid[i] && s1_pattern[i] && (s1_early[i] == s1_late[i]);
-    assign bad_crc[i] = s1_valid[i] && s1_pattern[i] && (s1_early[i] != s1_late[i]);
+    assign good[i] = s1_valid[i] && s1_pattern[i] && s1_match[i];
+    assign bad_crc[i] = s1_valid[i] && s1_pattern[i] && !s1_match[i];
   end
 
   // Walk both blocks in arrival order
