@@ -3,6 +3,7 @@
 module align_ctrl #(
   parameter int WRITTEN_LATENCY = 1
 ) (
+  input  logic             scan_enable,
   input  logic             clk,
   input  logic             rst_n,
   input  logic             rate_sel,
@@ -90,6 +91,7 @@ module align_ctrl #(
   logic              expect_valid;
   logic [1:0]        expect_tag;
   logic              armed;
+  logic              arm_load;
   logic [47:0]       target;
   logic              result_pulse;
   logic [103:0]      result;
@@ -109,6 +111,7 @@ module align_ctrl #(
   logic              high_equal;
   logic              low_reached;
   logic              reached;
+  logic              overhead_release;
 
   // Release state
   logic [2:0]        step;
@@ -194,7 +197,19 @@ module align_ctrl #(
   assign latest_next = (|oh_seen) ? stamp_now : position_latest;
   assign close = (seen_next == 4'hF) || (position_open && (position_timer == 12'hFFF));
 
-  always_ff @(posedge clk) begin
+  // The latest timestamp also loads in the closing cycle, where it is not
+  // used again: a new position opens only with a lane seen, which replaces
+  // it. This gives the whole position one load enable.
+  logic position_clk;
+
+  clock_gate u_position_gate (
+    .clk(clk),
+    .enable(!rst_n || !tod_valid || position_open || (|oh_seen)),
+    .test_enable(scan_enable),
+    .gated_clk(position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
     if (!rst_n || !tod_valid) begin
       position_open <= 1'b0;
       position_seen <= '0;
@@ -205,8 +220,9 @@ module align_ctrl #(
       position_open <= 1'b0;
       position_seen <= '0;
       position_failed <= 1'b0;
+      position_latest <= latest_next;
       position_timer <= '0;
-    end else if (position_open || (|oh_seen)) begin
+    end else begin
       position_open <= 1'b1;
       position_seen <= seen_next;
       position_failed <= failed_next;
@@ -229,20 +245,19 @@ module align_ctrl #(
 
   // Hand the local latest to clk_tod
   logic        local_pulse;
-  logic [61:0] local_word;
+  logic [60:0] local_word;
   logic        local_arriving;
-  logic [61:0] local_arriving_word;
+  logic [60:0] local_arriving_word;
 
-  // The top bit marks a real position, so the word that a core reset leaves
-  // in the crossing is not sent to the sister.
   held_data_sync #(
-    .WIDTH(62),
+    .WIDTH(61),
     .REPEAT_AFTER_RESET(1'b0)
   ) u_local (
+    .scan_enable(scan_enable),
     .src_clk(clk),
     .src_rst_n(rst_n),
     .src_load(sent),
-    .src_data({1'b1, release_delay, tag, (seen_next == 4'hF) && !failed_next, latest_next}),
+    .src_data({release_delay, tag, (seen_next == 4'hF) && !failed_next, latest_next}),
     .src_busy(local_busy),
     .dst_clk(clk_tod),
     .dst_rst_n(tod_rst_n),
@@ -255,7 +270,7 @@ module align_ctrl #(
   // Frame the first peer word in the capture cycle
   // The transmit register loads straight from the held word, one clk_tod
   // cycle ahead of the exchange, to keep the peer word within its bound.
-  assign tx_send = local_arriving && local_arriving_word[61];
+  assign tx_send = local_arriving;
   assign tx_has_timestamp = local_arriving_word[48];
   assign tx_timestamp = local_arriving_word[47:0];
 
@@ -265,10 +280,11 @@ module align_ctrl #(
   logic         result_busy;
 
   epoch_exchange u_exchange (
+    .scan_enable(scan_enable),
     .clk_tod(clk_tod),
     .rst_n(tod_rst_n),
     .rx_reset(rx_reset),
-    .local_pulse(local_pulse && local_word[61]),
+    .local_pulse(local_pulse),
     .local_timestamp(local_word[47:0]),
     .local_has_timestamp(local_word[48]),
     .local_tag(local_word[50:49]),
@@ -286,6 +302,7 @@ module align_ctrl #(
     .WIDTH(104),
     .REPEAT_AFTER_RESET(1'b0)
   ) u_result (
+    .scan_enable(scan_enable),
     .src_clk(clk_tod),
     .src_rst_n(tod_rst_n),
     .src_load(result_load),
@@ -303,12 +320,25 @@ module align_ctrl #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       peer_errors <= '0;
-      epoch <= '0;
     end else begin
       peer_errors <= result_pulse ? result[3:0] : 4'd0;
-      if (result_pulse && result[102]) begin
-        epoch <= result[99:52];
-      end
+    end
+  end
+
+  logic epoch_clk;
+
+  clock_gate u_epoch_gate (
+    .clk(clk),
+    .enable((result_pulse && result[102]) || !rst_n),
+    .test_enable(scan_enable),
+    .gated_clk(epoch_clk)
+  );
+
+  always_ff @(posedge epoch_clk) begin
+    if (!rst_n) begin
+      epoch <= '0;
+    end else begin
+      epoch <= result[99:52];
     end
   end
 
@@ -409,9 +439,6 @@ module align_ctrl #(
       armed <= 1'b0;
       missing <= 1'b0;
       epoch_release <= 1'b0;
-      target <= '0;
-      armed_epoch <= '0;
-      previous_epoch <= '0;
       step <= '0;
       first <= 1'b0;
       remaining <= '0;
@@ -435,10 +462,8 @@ module align_ctrl #(
       end
 
       // Take the epoch of the expected position
-      if (result_pulse && result[102] && expect_valid && (result[101:100] == expect_tag)) begin
+      if (arm_load) begin
         armed <= 1'b1;
-        armed_epoch <= result[99:52];
-        target <= result[51:4];
       end
 
       // Note a position that the clk_tod side reported without an epoch
@@ -465,13 +490,6 @@ module align_ctrl #(
           armed <= 1'b0;
           missing <= 1'b0;
           expect_valid <= 1'b0;
-          if (armed) begin
-            previous_epoch <= armed_epoch;
-          end else if (missing) begin
-            previous_epoch <= previous_epoch + 48'd4092;
-          end else begin
-            previous_epoch <= previous_epoch + 48'd4100;
-          end
           leaving <= {armed, !armed};
         end else if (!settling) begin
           release_count <= count;
@@ -507,7 +525,6 @@ module align_ctrl #(
           step <= '0;
           first <= 1'b1;
           epoch_release <= 1'b1;
-          previous_epoch <= armed_epoch;
           leaving <= 2'b10;
         end
       end
@@ -536,6 +553,53 @@ module align_ctrl #(
     end
   end
 
+  // Keep the armed epoch and its target
+  logic target_clk;
+
+  assign arm_load = result_pulse && result[102] && expect_valid && (result[101:100] == expect_tag);
+
+  clock_gate u_target_gate (
+    .clk(clk),
+    .enable(arm_load || !rst_n),
+    .test_enable(scan_enable),
+    .gated_clk(target_clk)
+  );
+
+  always_ff @(posedge target_clk) begin
+    if (!rst_n) begin
+      armed_epoch <= '0;
+      target <= '0;
+    end else begin
+      armed_epoch <= result[99:52];
+      target <= result[51:4];
+    end
+  end
+
+  // Keep the epoch of each overhead release
+  // A release that starts the alignment always has an epoch.
+  logic previous_epoch_clk;
+
+  assign overhead_release = reached && !stop && (!aligned || at_overhead);
+
+  clock_gate u_previous_epoch_gate (
+    .clk(clk),
+    .enable(overhead_release || !rst_n),
+    .test_enable(scan_enable),
+    .gated_clk(previous_epoch_clk)
+  );
+
+  always_ff @(posedge previous_epoch_clk) begin
+    if (!rst_n) begin
+      previous_epoch <= '0;
+    end else if (armed || !aligned) begin
+      previous_epoch <= armed_epoch;
+    end else if (missing) begin
+      previous_epoch <= previous_epoch + 48'd4092;
+    end else begin
+      previous_epoch <= previous_epoch + 48'd4100;
+    end
+  end
+
   // Register the start offsets of the mode
   // This keeps the spacing mux out of the start sums below. mode_b changes
   // one cycle after rate_change has dropped the alignment, so the offsets
@@ -552,18 +616,25 @@ module align_ctrl #(
   // In steady state the count still belongs to the previous position, which
   // keeps counting one spacing past the new overhead block. After a stand-in
   // F is kept, and sum still holds F + N from the end of the last position.
-  always_ff @(posedge clk) begin
-    if (aligned && (step == base_step)) begin
-      if (first) begin
-        start_plus_one <= {2'b00, least} + 18'd1;
-        start_plus_two <= {2'b00, least} + 18'd2;
-      end else if (!epoch_release) begin
-        start_plus_one <= {1'b0, sum} + offset_plus_one;
-        start_plus_two <= {1'b0, sum} + offset_plus_two;
-      end else begin
-        start_plus_one <= {2'b00, least} + offset_plus_one;
-        start_plus_two <= {2'b00, least} + offset_plus_two;
-      end
+  logic start_clk;
+
+  clock_gate u_start_gate (
+    .clk(clk),
+    .enable(aligned && (step == base_step)),
+    .test_enable(scan_enable),
+    .gated_clk(start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    if (first) begin
+      start_plus_one <= {2'b00, least} + 18'd1;
+      start_plus_two <= {2'b00, least} + 18'd2;
+    end else if (!epoch_release) begin
+      start_plus_one <= {1'b0, sum} + offset_plus_one;
+      start_plus_two <= {1'b0, sum} + offset_plus_two;
+    end else begin
+      start_plus_one <= {2'b00, least} + offset_plus_one;
+      start_plus_two <= {2'b00, least} + offset_plus_two;
     end
   end
 

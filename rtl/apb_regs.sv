@@ -1,6 +1,7 @@
 // APB registers, configuration and status
 
 module apb_regs (
+  input  logic            scan_enable,
   input  logic            pclk,
   input  logic            apb_rst_n,
   input  logic [11:0]     paddr,
@@ -69,6 +70,7 @@ module apb_regs (
   logic                      steady;
   logic                      config_busy;
   logic                      snapshot_pulse;
+  logic                      snapshot_taken;
   logic [SNAPSHOT_WIDTH-1:0] snapshot;
   logic                      snapshot_seen;
   logic [23:0]               snapshot_events;
@@ -178,7 +180,6 @@ module apb_regs (
       realign_toggle <= 1'b0;
       arm_toggle <= 1'b0;
       arm_pending <= 1'b0;
-      irq_enable <= '0;
     end else begin
       if (commit && (index == 10'd1) && pstrb[0]) begin
         control_enable <= pwdata[0];
@@ -199,15 +200,29 @@ module apb_regs (
       end else if (snapshot_pulse && (snapshot[ARM_AT] == arm_toggle)) begin
         arm_pending <= 1'b0;
       end
-      if (commit && (index == 10'd6)) begin
-        irq_enable <= (irq_enable & ~byte_mask[23:0]) | write_value[23:0];
-      end
+    end
+  end
+
+  logic irq_enable_clk;
+
+  clock_gate u_irq_enable_gate (
+    .clk(pclk),
+    .enable((commit && (index == 10'd6)) || !apb_rst_n),
+    .test_enable(scan_enable),
+    .gated_clk(irq_enable_clk)
+  );
+
+  always_ff @(posedge irq_enable_clk) begin
+    if (!apb_rst_n) begin
+      irq_enable <= '0;
+    end else begin
+      irq_enable <= (irq_enable & ~byte_mask[23:0]) | write_value[23:0];
     end
   end
 
   // Clear interrupt bits by writing 1, with events taking priority
-  // The first snapshot after presetn repeats events that were already
-  // taken, so it sets none.
+  // The first snapshot request taken after presetn repeats events that were
+  // already taken, or finds no snapshot since a core reset, so it sets none.
   assign snapshot_events = (snapshot_pulse && snapshot_seen) ? snapshot[EVENTS_AT +: 24] : 24'd0;
 
   always_ff @(posedge pclk) begin
@@ -217,7 +232,7 @@ module apb_regs (
       irq <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~((commit && (index == 10'd5)) ? write_value[23:0] : 24'd0)) | snapshot_events;
-      if (snapshot_pulse) begin
+      if (snapshot_taken) begin
         snapshot_seen <= 1'b1;
       end
       irq <= |(irq_status & irq_enable);
@@ -240,6 +255,7 @@ module apb_regs (
     .WIDTH(CONFIG_WIDTH),
     .RESET_VALUE(CONFIG_RESET)
   ) u_config (
+    .scan_enable(scan_enable),
     .src_clk(pclk),
     .src_rst_n(apb_rst_n),
     .src_load(1'b1),
@@ -294,16 +310,30 @@ module apb_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      counter <= '0;
-    end else begin
-      for (int n = 0; n < 15; n++) begin
-        logic [16:0] sum;
-        sum = {1'b0, counter[n]} + {13'd0, increment[n]};
-        counter[n] <= sum[16] ? 16'hFFFF : sum[15:0];
+  // Give each counter a gate that opens on its increments
+  for (genvar n = 0; n < 15; n++) begin : gen_counter
+    logic        counter_clk;
+    logic [16:0] sum;
+    logic [15:0] count;
+
+    clock_gate u_counter_gate (
+      .clk(clk),
+      .enable((increment[n] != 4'd0) || !rst_n),
+      .test_enable(scan_enable),
+      .gated_clk(counter_clk)
+    );
+
+    assign sum = {1'b0, count} + {13'd0, increment[n]};
+
+    always_ff @(posedge counter_clk) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        count <= sum[16] ? 16'hFFFF : sum[15:0];
       end
     end
+
+    assign counter[n] = count;
   end
 
   always_ff @(posedge clk) begin
@@ -337,6 +367,7 @@ module apb_regs (
   held_data_sync #(
     .WIDTH(SNAPSHOT_WIDTH)
   ) u_snapshot (
+    .scan_enable(scan_enable),
     .src_clk(clk),
     .src_rst_n(rst_n),
     .src_load(snapshot_load),
@@ -345,6 +376,7 @@ module apb_regs (
     .dst_clk(pclk),
     .dst_rst_n(apb_rst_n),
     .dst_pulse(snapshot_pulse),
+    .dst_taken(snapshot_taken),
     .dst_data(snapshot)
   );
 

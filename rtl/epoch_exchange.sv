@@ -1,6 +1,7 @@
 // Epoch exchange with the sister chip
 
 module epoch_exchange (
+  input  logic         scan_enable,
   input  logic         clk_tod,
   input  logic         rst_n,
   input  logic         rx_reset,
@@ -85,23 +86,38 @@ module epoch_exchange (
   // The delay travels with it, so both targets use the value of this position.
   assign local_delay_less_two = {1'b0, local_delay} - 11'd2;
 
-  always_ff @(posedge clk_tod) begin
+  logic local_clk;
+
+  clock_gate u_local_gate (
+    .clk(clk_tod),
+    .enable(local_pulse || rx_reset || !rst_n),
+    .test_enable(scan_enable),
+    .gated_clk(local_clk)
+  );
+
+  always_ff @(posedge local_clk) begin
     if (!rst_n || rx_reset) begin
-      local_valid <= 1'b0;
       local_timed <= 1'b0;
       local_latest <= '0;
       local_target <= '0;
       local_position <= '0;
-      local_age <= '0;
       delay_less_two <= 11'h7FE;
-    end else if (local_pulse) begin
-      local_valid <= 1'b1;
+    end else begin
       local_timed <= local_has_timestamp;
       local_latest <= local_timestamp;
       local_target <= local_timestamp + {{37{local_delay_less_two[10]}}, local_delay_less_two};
       local_position <= local_tag;
-      local_age <= '0;
       delay_less_two <= local_delay_less_two;
+    end
+  end
+
+  always_ff @(posedge clk_tod) begin
+    if (!rst_n || rx_reset) begin
+      local_valid <= 1'b0;
+      local_age <= '0;
+    end else if (local_pulse) begin
+      local_valid <= 1'b1;
+      local_age <= '0;
     end else begin
       if (taken) begin
         local_valid <= 1'b0;
@@ -115,19 +131,36 @@ module epoch_exchange (
   end
 
   // Keep the sister latest until it pairs, ages out or is replaced
+  // The word also loads when it pairs at once, which leaves it invalid and
+  // unread, so the load enable does not wait for the comparison.
+  logic sister_clk;
+
+  clock_gate u_sister_gate (
+    .clk(clk_tod),
+    .enable(sister_arrives || rx_reset || !rst_n),
+    .test_enable(scan_enable),
+    .gated_clk(sister_clk)
+  );
+
+  always_ff @(posedge sister_clk) begin
+    if (!rst_n || rx_reset) begin
+      sister_none <= 1'b0;
+      sister_latest <= '0;
+    end else begin
+      sister_none <= rx_none;
+      sister_latest <= rx_timestamp;
+    end
+  end
+
   always_ff @(posedge clk_tod) begin
     if (!rst_n || rx_reset) begin
       sister_valid <= 1'b0;
-      sister_none <= 1'b0;
-      sister_latest <= '0;
       sister_age <= '0;
     end else begin
       if (taken) begin
         sister_valid <= 1'b0;
       end else if (sister_arrives) begin
         sister_valid <= 1'b1;
-        sister_none <= rx_none;
-        sister_latest <= rx_timestamp;
       end else if (sister_age == AGE_LIMIT) begin
         sister_valid <= 1'b0;
       end

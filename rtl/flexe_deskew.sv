@@ -296,6 +296,7 @@ module flexe_deskew #(
 
   // Time of day
   tod_sync u_tod_sync (
+    .scan_enable(scan_enable),
     .clk_tod(clk_tod),
     .tod_rst_n(tod_rst_n_sync),
     .tod_count(tod_count),
@@ -308,6 +309,7 @@ module flexe_deskew #(
 
   // Alignment
   align_ctrl u_align_ctrl (
+    .scan_enable(scan_enable),
     .clk(clk_core),
     .rst_n(align_rst_n),
     .rate_sel(rate_sel),
@@ -358,6 +360,7 @@ module flexe_deskew #(
 
   // Peer link
   peer_link u_peer_link (
+    .scan_enable(scan_enable),
     .clk_tod(clk_tod),
     .tod_rst_n(tod_rst_n_sync),
     .test_mode(test_mode),
@@ -380,6 +383,7 @@ module flexe_deskew #(
 
   // Registers
   apb_regs u_apb_regs (
+    .scan_enable(scan_enable),
     .pclk(pclk),
     .apb_rst_n(apb_rst_n),
     .paddr(paddr),

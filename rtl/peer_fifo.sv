@@ -3,6 +3,7 @@
 module peer_fifo #(
   parameter int WIDTH = 26
 ) (
+  input  logic             scan_enable,
   input  logic             clk_write,
   input  logic             write_rst_n,
   input  logic             write_valid,
@@ -39,10 +40,35 @@ module peer_fifo #(
     .gray(write_gray_next)
   );
 
-  always_ff @(posedge clk_write) begin
-    if (write_valid && !full) begin
-      entry[write_pointer[2:0]] <= write_data;
+  // Write each entry, through its own gate when it is wide
+  for (genvar i = 0; i < 8; i++) begin : gen_entry
+    logic             entry_load;
+    logic [WIDTH-1:0] word;
+
+    assign entry_load = write_valid && !full && (write_pointer[2:0] == i);
+
+    if (WIDTH >= 16) begin : gen_gate
+      logic entry_clk;
+
+      clock_gate u_entry_gate (
+        .clk(clk_write),
+        .enable(entry_load),
+        .test_enable(scan_enable),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        word <= write_data;
+      end
+    end else begin : gen_mux
+      always_ff @(posedge clk_write) begin
+        if (entry_load) begin
+          word <= write_data;
+        end
+      end
     end
+
+    assign entry[i] = word;
   end
 
   always_ff @(posedge clk_write) begin

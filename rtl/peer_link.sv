@@ -1,6 +1,7 @@
 // Peer link transmit and receive
 
 module peer_link (
+  input  logic        scan_enable,
   input  logic        clk_tod,
   input  logic        tod_rst_n,
   input  logic        test_mode,
@@ -22,6 +23,7 @@ module peer_link (
 );
 
   logic        second_pending;
+  logic        second_load;
   logic [23:0] second_half;
 
   logic [31:0] prx_data_q;
@@ -42,12 +44,13 @@ module peer_link (
   logic        dropped_word;
 
   // Frame the local latest into two words
+  assign second_load = !second_pending && tx_send && tx_has_timestamp;
+
   always_ff @(posedge clk_tod) begin
     if (!tod_rst_n) begin
       ptx_data <= '0;
       ptx_valid <= 1'b0;
       second_pending <= 1'b0;
-      second_half <= '0;
     end else if (second_pending) begin
       ptx_data <= {2'b10, 6'd0, second_half};
       ptx_valid <= 1'b1;
@@ -56,13 +59,30 @@ module peer_link (
       ptx_data <= {2'b01, 6'd0, tx_timestamp[47:24]};
       ptx_valid <= 1'b1;
       second_pending <= 1'b1;
-      second_half <= tx_timestamp[23:0];
     end else if (tx_send) begin
       ptx_data <= {2'b11, 30'd0};
       ptx_valid <= 1'b1;
     end else begin
       ptx_data <= '0;
       ptx_valid <= 1'b0;
+    end
+  end
+
+  // Keep the second half of the timestamp
+  logic second_half_clk;
+
+  clock_gate u_second_half_gate (
+    .clk(clk_tod),
+    .enable(second_load || !tod_rst_n),
+    .test_enable(scan_enable),
+    .gated_clk(second_half_clk)
+  );
+
+  always_ff @(posedge second_half_clk) begin
+    if (!tod_rst_n) begin
+      second_half <= '0;
+    end else begin
+      second_half <= tx_timestamp[23:0];
     end
   end
 
@@ -113,6 +133,7 @@ module peer_link (
   peer_fifo #(
     .WIDTH(27)
   ) u_fifo (
+    .scan_enable(scan_enable),
     .clk_write(clk_prx),
     .write_rst_n(write_rst_n),
     .write_valid(prx_valid_q),
@@ -147,9 +168,7 @@ module peer_link (
   always_ff @(posedge clk_tod) begin
     if (!read_rst_n) begin
       have_high <= 1'b0;
-      high_half <= '0;
       rx_timestamp_valid <= 1'b0;
-      rx_timestamp <= '0;
       rx_none <= 1'b0;
       rx_errors <= '0;
     end else begin
@@ -161,9 +180,27 @@ module peer_link (
       end
       if (word_valid) begin
         have_high <= word_type == 2'b01;
-        high_half <= word[23:0];
-        rx_timestamp <= {high_half, word[23:0]};
       end
+    end
+  end
+
+  // Keep the halves of the received timestamp
+  logic rx_timestamp_clk;
+
+  clock_gate u_rx_timestamp_gate (
+    .clk(clk_tod),
+    .enable(word_valid || !read_rst_n),
+    .test_enable(scan_enable),
+    .gated_clk(rx_timestamp_clk)
+  );
+
+  always_ff @(posedge rx_timestamp_clk) begin
+    if (!read_rst_n) begin
+      high_half <= '0;
+      rx_timestamp <= '0;
+    end else begin
+      high_half <= word[23:0];
+      rx_timestamp <= {high_half, word[23:0]};
     end
   end
 

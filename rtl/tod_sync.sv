@@ -1,6 +1,7 @@
 // Time of day into clk_core
 
 module tod_sync (
+  input  logic        scan_enable,
   input  logic        clk_tod,
   input  logic        tod_rst_n,
   input  logic [47:0] tod_count,
@@ -17,7 +18,7 @@ module tod_sync (
   logic [47:0] count_gray;
   logic [47:0] gray;
   logic [47:0] difference;
-  logic [47:0] offset;
+  logic [47:0] expected;
   logic        settled;
   logic        loaded;
   logic        offset_changed;
@@ -28,7 +29,8 @@ module tod_sync (
   logic [47:0] gray_seen;
   logic        valid_seen;
   logic        reload_pulse;
-  logic [48:0] reload_data;
+  logic        reload_taken;
+  logic [47:0] reload_data;
   logic        reloaded;
   logic [47:0] core_offset;
   logic        core_offset_valid;
@@ -65,21 +67,25 @@ module tod_sync (
 
   // Track the offset of the board count
   // Any step other than +1 changes the offset, which is then reloaded.
-  // The time of day is invalid in both domains until the acknowledge returns.
+  // expected is the board count that a step of +1 gives, which is the own
+  // count plus the offset last sent. Comparing the board with it instead of
+  // the difference with the offset keeps the subtraction off the reload's
+  // load enable. The time of day is invalid in both domains until the
+  // acknowledge returns.
   assign difference = board - count;
-  assign offset_changed = !loaded || (difference != offset);
+  assign offset_changed = !loaded || (board != expected);
   assign reload_start = settled && offset_changed && !reload_busy;
 
   always_ff @(posedge clk_tod) begin
     if (!tod_rst_n) begin
-      offset <= '0;
+      expected <= '0;
       settled <= 1'b0;
       loaded <= 1'b0;
       valid_tod <= 1'b0;
     end else begin
       settled <= 1'b1;
+      expected <= (reload_start ? board : expected) + 48'd1;
       if (reload_start) begin
-        offset <= difference;
         loaded <= 1'b1;
       end
       valid_tod <= settled && !offset_changed && !reload_busy;
@@ -87,16 +93,18 @@ module tod_sync (
   end
 
   held_data_sync #(
-    .WIDTH(49)
+    .WIDTH(48)
   ) u_reload (
+    .scan_enable(scan_enable),
     .src_clk(clk_tod),
     .src_rst_n(tod_rst_n),
     .src_load(reload_start),
-    .src_data({1'b1, difference}),
+    .src_data(difference),
     .src_busy(reload_busy),
     .dst_clk(clk),
     .dst_rst_n(rst_n),
     .dst_pulse(reload_pulse),
+    .dst_taken(reload_taken),
     .dst_data(reload_data)
   );
 
@@ -116,21 +124,37 @@ module tod_sync (
   );
 
   // Take each reload as the new offset
-  // The first delivery after a core reset repeats a reload that was already
-  // counted, so it raises no jump event.
+  // The first request taken after a core reset repeats a reload that was
+  // already counted, or finds none since a time-of-day reset, so it raises
+  // no jump event.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_offset <= '0;
-      core_offset_valid <= 1'b0;
       reloaded <= 1'b0;
       tod_jump <= 1'b0;
     end else begin
-      tod_jump <= reload_pulse && reload_data[48] && reloaded;
-      if (reload_pulse) begin
-        core_offset <= reload_data[47:0];
-        core_offset_valid <= reload_data[48];
+      tod_jump <= reload_pulse && reloaded;
+      if (reload_taken) begin
         reloaded <= 1'b1;
       end
+    end
+  end
+
+  logic core_offset_clk;
+
+  clock_gate u_core_offset_gate (
+    .clk(clk),
+    .enable(reload_pulse || !rst_n),
+    .test_enable(scan_enable),
+    .gated_clk(core_offset_clk)
+  );
+
+  always_ff @(posedge core_offset_clk) begin
+    if (!rst_n) begin
+      core_offset <= '0;
+      core_offset_valid <= 1'b0;
+    end else begin
+      core_offset <= reload_data;
+      core_offset_valid <= 1'b1;
     end
   end
 

@@ -164,8 +164,8 @@ reason = "the time-of-day valid flag crosses on its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_tod_sync.u_reload.held"]
-reason = "the offset is held in clk_tod from the request toggle until the acknowledge returns, and clk_core captures it only on the synchronized request edge"
+from = ["u_tod_sync.u_reload.held", "u_tod_sync.u_reload.held_valid"]
+reason = "the offset is held in clk_tod from the request toggle until the acknowledge returns, and clk_core captures it, with the flag that marks it loaded since the clk_tod reset, only on the synchronized request edge"
 
 # Local latest timestamp into clk_tod
 [[crossing]]
@@ -175,8 +175,8 @@ reason = "request and acknowledge toggles of the local latest timestamp, each th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_align_ctrl.u_local.held"]
-reason = "the timestamp and tag are held in clk_core until the acknowledge returns. clk_tod loads them, and frames the first peer word from them, only in the cycle that the synchronized request marks"
+from = ["u_align_ctrl.u_local.held", "u_align_ctrl.u_local.held_valid"]
+reason = "the timestamp and tag are held in clk_core until the acknowledge returns. clk_tod loads them, and frames the first peer word from them, only in the cycle that the synchronized request marks and only with the flag that marks them loaded since the core reset"
 
 # Peer receive FIFO into clk_tod
 [[crossing]]
@@ -186,8 +186,8 @@ reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer in 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_peer_link.u_fifo.entry"]
-reason = "a FIFO entry is written in clk_prx before the write pointer moves past it, and clk_tod reads it only while the synchronized write pointer shows it full"
+from = ["u_peer_link.u_fifo.gen_entry*.word"]
+reason = "a FIFO entry is written in clk_prx, through its own clock gate, before the write pointer moves past it, and clk_tod reads it only while the synchronized write pointer shows it full"
 
 [[crossing]]
 scheme = "reset"
@@ -203,8 +203,8 @@ reason = "request and acknowledge toggles of the epoch, each through a two-flop 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_align_ctrl.u_result.held"]
-reason = "the epoch, tag and peer errors are held in clk_tod until the acknowledge returns, and clk_core captures them only on the synchronized request edge"
+from = ["u_align_ctrl.u_result.held", "u_align_ctrl.u_result.held_valid"]
+reason = "the epoch, tag and peer errors are held in clk_tod until the acknowledge returns, and clk_core captures them, with the flag that marks them loaded since the clk_tod reset, only on the synchronized request edge"
 
 # Configuration into clk_core
 [[crossing]]
@@ -214,8 +214,8 @@ reason = "request and acknowledge toggles of the repeated configuration word, ea
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.u_config.held"]
-reason = "the configuration word is held in pclk until the acknowledge returns, and clk_core captures it only on the synchronized request edge"
+from = ["u_apb_regs.u_config.held", "u_apb_regs.u_config.held_valid"]
+reason = "the configuration word is held in pclk until the acknowledge returns, and clk_core captures it, with the flag that marks it loaded since presetn, only on the synchronized request edge"
 
 # Status and counter snapshot into pclk
 [[crossing]]
@@ -225,8 +225,8 @@ reason = "request and acknowledge toggles of the repeated snapshot, each through
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.u_snapshot.held"]
-reason = "the snapshot is held in clk_core until the acknowledge returns, and pclk captures it only on the synchronized request edge"
+from = ["u_apb_regs.u_snapshot.held", "u_apb_regs.u_snapshot.held_valid"]
+reason = "the snapshot is held in clk_core until the acknowledge returns, and pclk captures it, with the flag that marks it loaded since the core reset, only on the synchronized request edge"
 
 # Clock select
 [[crossing]]
