@@ -622,6 +622,167 @@ across a switch, and ``scripts/clock_mux_duty.tcl`` measures the rise and
 fall delays from each PLL port to both mux outputs at SS, TT and FF against
 the 2 ps limit and the 0.44 ns floor (``runs/pulse_floor.rst``).
 
+Clock gates
+~~~~~~~~~~~
+
+Each register group of 16 or more flip-flops that shares one load enable is
+clocked through its own gate, a ``clock_gate`` wrapper around an ICGx1 cell,
+named after the group (``u_<group>_gate``). The gate stops the clock of the
+group in every cycle in which it holds, which saves both the clock power of
+its flip-flops and the multiplexer that would otherwise hold them. Narrower
+groups hold through a multiplexer on D, and synthesis infers no other gate.
+
+A gate drives either synchronously reset registers or data-only registers,
+never both. The enable of a gate over reset registers is its load enable or
+the reset, so that the registers clear in reset. A gate over data-only
+registers keeps its functional enable and stays closed through a reset. The
+enable of each held word of a crossing includes its domain's reset, so a
+reset of one domain never changes a word that another domain is taking (see
+`Crossings`_).
+
+The clock pin of a gate is one tree stage ahead of its flip-flops, so its
+enable must meet setup earlier than their data. Most enables come from
+registers through a few levels of logic. Four are deeper, because computing
+them a cycle earlier would move an event at the ports: in clk_core the
+accepted local timestamp (the close of a position) and the previous epoch
+(the overhead release decision), and in clk_tod the accepted offset reload
+(a 48-bit comparison) and the accepted epoch result (the 49-bit pair test).
+The timer checks every enable as a clock-gating setup check.
+
+The clock mux, the reset synchronizers, the synchronizer flip-flops, the SRAM
+clock pins and the port registers on the four edges are not gated.
+
+.. list-table:: Clock gates outside the PHY lanes
+   :header-rows: 1
+   :widths: 40 10 8 30 12
+
+   * - Gate
+     - Clock
+     - Bits
+     - Opens when
+     - Registers
+   * - ``u_tod_sync.u_reload.gen_held_gate.u_held_gate``
+     - clk_tod
+     - 48
+     - a reload is accepted
+     - data
+   * - ``u_tod_sync.u_reload.gen_dst_data_gate.u_dst_data_gate``
+     - clk_core
+     - 48
+     - a reload is delivered
+     - reset
+   * - ``u_tod_sync.u_core_offset_gate``
+     - clk_core
+     - 49
+     - a reload is delivered
+     - reset
+   * - ``u_align_ctrl.u_position_gate``
+     - clk_core
+     - 66
+     - a position is open or a lane sees its overhead block
+     - reset
+   * - ``u_align_ctrl.u_local.gen_held_gate.u_held_gate``
+     - clk_core
+     - 61
+     - a position is sent
+     - data
+   * - ``u_align_ctrl.u_local.gen_dst_data_gate.u_dst_data_gate``
+     - clk_tod
+     - 61
+     - a position is delivered
+     - reset
+   * - ``u_align_ctrl.u_exchange.u_local_gate``
+     - clk_tod
+     - 110
+     - a position is delivered
+     - reset
+   * - ``u_align_ctrl.u_exchange.u_sister_gate``
+     - clk_tod
+     - 49
+     - a sister word arrives
+     - reset
+   * - ``u_align_ctrl.u_result.gen_held_gate.u_held_gate``
+     - clk_tod
+     - 104
+     - an epoch, a report or an error count is sent
+     - data
+   * - ``u_align_ctrl.u_result.gen_dst_data_gate.u_dst_data_gate``
+     - clk_core
+     - 104
+     - a result is delivered
+     - reset
+   * - ``u_align_ctrl.u_epoch_gate``
+     - clk_core
+     - 48
+     - a result carries an epoch
+     - reset
+   * - ``u_align_ctrl.u_target_gate``
+     - clk_core
+     - 96
+     - the expected position's epoch arrives
+     - reset
+   * - ``u_align_ctrl.u_previous_epoch_gate``
+     - clk_core
+     - 48
+     - an overhead block is released
+     - reset
+   * - ``u_align_ctrl.u_start_gate``
+     - clk_core
+     - 36
+     - the start of a position is taken
+     - data
+   * - ``u_peer_link.u_second_half_gate``
+     - clk_tod
+     - 24
+     - a timestamp is framed
+     - reset
+   * - ``u_peer_link.u_rx_timestamp_gate``
+     - clk_tod
+     - 72
+     - a word leaves the receive FIFO
+     - reset
+   * - ``u_peer_link.u_fifo.gen_entry[0..7].gen_gate.u_entry_gate``
+     - clk_prx
+     - 8 x 27
+     - a word is written into the entry
+     - data
+   * - ``u_apb_regs.u_irq_enable_gate``
+     - pclk
+     - 24
+     - ``IRQ_ENABLE`` is written
+     - reset
+   * - ``u_apb_regs.gen_counter[0..14].u_counter_gate``
+     - clk_core
+     - 15 x 16
+     - the counter's event occurs
+     - reset
+   * - ``u_apb_regs.u_config.gen_held_gate.u_held_gate``
+     - pclk
+     - 34
+     - a configuration word is accepted
+     - data
+   * - ``u_apb_regs.u_config.gen_dst_data_gate.u_dst_data_gate``
+     - clk_core
+     - 34
+     - a configuration word is delivered
+     - reset
+   * - ``u_apb_regs.u_snapshot.gen_held_gate.u_held_gate``
+     - clk_core
+     - 408
+     - a snapshot is accepted
+     - data
+   * - ``u_apb_regs.u_snapshot.gen_dst_data_gate.u_dst_data_gate``
+     - pclk
+     - 408
+     - a snapshot is delivered
+     - reset
+
+The release sums ``sum`` and ``sum_plus_one`` (17 bits each) and the count
+``remaining`` (16 bits) keep their multiplexer. They hold only when a
+decision releases no block, which two 17-bit comparisons decide, and that
+count cannot be known a cycle earlier without a second set of comparators.
+They load in most aligned cycles, so a gate would save little.
+
 Resets
 ~~~~~~
 
@@ -642,6 +803,50 @@ checks of the decision protocol, the read latency, the read slots, the
 corrected word and the staging FIFOs therefore start only after their own
 reset copy has been seen low, so that a bench run from a random start does not
 judge state that no reset has reached yet.
+
+A reset of one side of a held-data crossing never changes the word held for
+the other side, because that word has no reset and loads only outside its
+own domain's reset (see `Crossings`_). Each transfer is therefore received
+with the value held, or dropped. A dropped configuration or snapshot is
+repeated by the next one, since both are sent over and over, and an offset
+is reloaded after the time-of-day reset. The local timestamp and the epoch
+belong to a position that the same reset drops.
+
+.. list-table:: Held-data transfers under a reset of one side
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Transfer
+     - Source reset alone
+     - Destination reset alone
+   * - Time-of-day offset
+     - ``rst_tod_n``: a transfer being taken delivers the held offset or is
+       dropped, and the request that the reset itself toggles is dropped. The
+       time of day stays invalid until the first value after the reset is
+       reloaded.
+     - ``rst_core_n``: the held offset is delivered again after the reset and
+       raises no time-of-day jump.
+   * - Local latest timestamp
+     - ``rst_core_n``: a transfer being taken delivers the held timestamp, and
+       with it the first peer word, or is dropped. The alignment is dropped.
+     - ``rst_tod_n``: transfers during the reset are acknowledged and dropped.
+   * - Epoch
+     - ``rst_tod_n``: a transfer being taken delivers the held epoch or is
+       dropped. The core drops its alignment when the time of day turns
+       invalid.
+     - ``rst_core_n``: transfers during the reset are acknowledged and
+       dropped.
+   * - Configuration
+     - ``presetn``: a transfer being taken delivers the held word or is
+       dropped. clk_core keeps the previous configuration until the first word
+       after the reset, with the reset values, arrives.
+     - ``rst_core_n``: the held word is delivered again after the reset.
+   * - Snapshot
+     - ``rst_core_n``: a transfer being taken delivers the held snapshot or is
+       dropped. The APB registers keep the previous snapshot until the first
+       one after the reset arrives.
+     - ``presetn``: the held snapshot is delivered again after the reset, and
+       its events are not set again.
 
 Crossings
 ~~~~~~~~~
@@ -695,6 +900,23 @@ most 0.8888 ns with ``set_false_path -hold``. The 48 Gray bits are bounded at
 0.5 ns, their launch and first-stage flip-flops are placed as a group, and
 their skew with clock arrivals included is measured on the layout.
 
+A held-data crossing works as follows. The source loads its word into the
+held register only outside its own reset and only once the previous word is
+acknowledged, toggles the request and sets a valid flag. The held register
+has no reset and its clock gate opens only on such a load. The source reset
+clears the request and the valid flag but leaves the word. The destination
+takes a request at each change of its synchronized copy and returns it as
+the acknowledge. It delivers the word, as a one-cycle pulse beside the
+captured value, only when the valid flag is set, and reads the flag, like the
+word, only in that cycle. The destination therefore never receives a word
+that was never loaded (a power-up value), and after a reset of the source
+alone it receives the held word intact or nothing. Where a transfer is
+repeated after a reset (offset, configuration and snapshot), the acknowledge
+is held opposite the request during the destination's reset, so the held
+word is taken again when that reset ends. The first request taken after a
+destination reset is treated as a repeat whether its word is delivered or
+not, so it raises no time-of-day jump and sets no interrupt event.
+
 Scan
 ----
 
@@ -712,6 +934,11 @@ In shift, ``scan_enable`` is bounded like an asynchronous input: at most
 tester must change it only while every shift clock is quiet, at least one
 shift period ahead of the next edge of ``clk_scan``, ``clk_tod``, ``clk_prx``
 or ``pclk``.
+
+The test enable of every clock gate is driven from ``scan_enable``, so every
+gate passes the clock in shift, and its functional enable decides in
+capture. The gates' test-enable pins are among the scan-enable pins that the
+888.8 ps bound covers. In mode A and mode B ``scan_enable`` is held at 0.
 
 Floorplan
 ---------

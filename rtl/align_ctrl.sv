@@ -325,6 +325,7 @@ module align_ctrl #(
     end
   end
 
+  // Keep the last epoch for the status
   logic epoch_clk;
 
   clock_gate u_epoch_gate (

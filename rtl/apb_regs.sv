@@ -203,6 +203,7 @@ module apb_regs (
     end
   end
 
+  // Enable interrupts by byte
   logic irq_enable_clk;
 
   clock_gate u_irq_enable_gate (

@@ -139,6 +139,7 @@ module tod_sync (
     end
   end
 
+  // Keep the offset of the last reload
   logic core_offset_clk;
 
   clock_gate u_core_offset_gate (
