@@ -102,7 +102,8 @@ CHECKS_SCAN_DEF ?= $(dir $(CHECKS_DB))scan.def
 CHECKS_ENV := CHECK_DB=$(CHECKS_DB) CHECK_SCAN_DEF=$(CHECKS_SCAN_DEF) CHECK_THREADS=2
 CHECKS_OPENROAD := openroad -no_init -no_splash -exit -threads 2
 
-.PHONY: checks checks-selftest two-unit two-unit-netlist mode-switch mode-switch-netlist mode-switch-no-delays
+.PHONY: checks checks-selftest two-unit two-unit-netlist mode-switch mode-switch-netlist mode-switch-no-delays \
+  held-reset held-reset-netlist held-reset-release-1.0
 
 checks:
 	mkdir -p $(LOG_DIR)
@@ -147,6 +148,19 @@ mode-switch-no-delays:
 	NETLIST=$(or $(NETLIST),$(BUILD_DIR)/final.v) \
 	  SDF=$(or $(SDF),$(BUILD_DIR)/views/$(DESIGN)_slow.sdf) \
 	  tests/mode_switch/no_delays.sh
+
+# Held-data crossings with one side's reset in each cycle of a transfer, on
+# the RTL in both modes and on the synthesized netlist in mode A
+HELD_RESET_JOBS ?= 4
+held-reset:
+	JOBS=$(HELD_RESET_JOBS) tests/held_reset/run.sh
+
+held-reset-netlist:
+	NETLIST=$(or $(NETLIST),$(BUILD_DIR)/synth.v) JOBS=$(HELD_RESET_JOBS) tests/held_reset/run.sh
+
+# Require the test to fail on release 1.0's crossings
+held-reset-release-1.0:
+	tests/held_reset/release_1_0.sh
 
 # Model, test cases and function checks
 .PHONY: model cases-check bench function ci ci-function ci-flow-checks signoff
