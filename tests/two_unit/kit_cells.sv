@@ -40,3 +40,21 @@ module DFFASRHQNx1_ASAP7_75t_R (
       QN <= ~D;
   end
 endmodule
+
+// The latch is transparent while CLK is low, so an enable that changes after
+// a rising edge reaches GCLK at the next rising edge
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE
+);
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK)
+      enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+endmodule
