@@ -473,15 +473,16 @@ module held_reset_tb;
     void'($value$plusargs("settle_ns=%f", settle_ns));
     if ($test$plusargs("no_traffic"))
       traffic = 0;
-    case (transfer_name)
-      "local": transfer = LOCAL;
-      "result": transfer = RESULT;
-      "snapshot": transfer = SNAPSHOT;
-      default: begin
-        fail($sformatf("unknown transfer %s", transfer_name));
-        $finish;
-      end
-    endcase
+    if (transfer_name == "local") begin
+      transfer = LOCAL;
+    end else if (transfer_name == "result") begin
+      transfer = RESULT;
+    end else if (transfer_name == "snapshot") begin
+      transfer = SNAPSHOT;
+    end else begin
+      fail($sformatf("unknown transfer %s", transfer_name));
+      $finish;
+    end
     source_side = side_name == "source";
     mode_b = mode_name == "b";
     rate_sel = mode_b;
