@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Zero-delay Icarus models of the kit cells, for every threshold voltage."""
 
+import argparse
 import os
 import re
 import sys
@@ -27,7 +28,12 @@ def zero_delay(module_text):
 
 
 def main():
-    out_path = sys.argv[1]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("out_path")
+    parser.add_argument("--start", choices=("x", "0", "1"), default="x",
+                        help="state of every flip-flop and latch at time 0")
+    options = parser.parse_args()
+    out_path = options.out_path
     primitives = {}
     modules = []
     for name in FILES:
@@ -38,7 +44,16 @@ def main():
 
         # Keep the first copy of each primitive, which several files repeat
         for match in re.finditer(r"\bprimitive\s+(\w+).*?\bendprimitive\b", text, flags=re.S):
-            primitives.setdefault(match.group(1), match.group(0))
+            primitive = match.group(0)
+
+            # Start every state at a known value when asked, since the
+            # unknown start can outlive a reset in synthesized logic that
+            # ORs the state before the reset's AND. Silicon starts at 0 or 1.
+            # The clock-error primitives keep their own start.
+            if options.start != "x" and not match.group(1).endswith("_err"):
+                primitive = re.sub(r"\n(\s*)table\b", rf"\n\1initial q = 1'b{options.start};\n\1table",
+                                   primitive, count=1)
+            primitives.setdefault(match.group(1), primitive)
         text = re.sub(r"\bprimitive\s+\w+.*?\bendprimitive\b", "", text, flags=re.S)
         for match in re.finditer(r"\bmodule\s+(\w+).*?\bendmodule\b", text, flags=re.S):
             module_text = zero_delay(match.group(0))
@@ -46,6 +61,9 @@ def main():
             # Give flip-flops and latches 20 ps from clock to output. Clock
             # buffers take no time here, so a register whose clock passes more
             # of them would otherwise take the data launched on the same edge.
+            # A clock gate's GCLK is a clock like a buffer's output and keeps
+            # no delay, and its latch closes at the rising edge, 20 ps before
+            # an enable launched on that edge arrives.
             if "_SEQ_" in name and not match.group(1).startswith("ICG"):
                 module_text = re.sub(r"\bbuf\s*\(\s*(QN|Q)\s*,", r"buf #(0.02) (\1,", module_text)
             modules.append(module_text)

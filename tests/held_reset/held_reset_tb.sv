@@ -242,7 +242,6 @@ module held_reset_tb;
   // Send one data block a cycle on every PHY, and an overhead block on all
   // four in the same cycle when asked
   bit overhead_wanted = 0;
-  bit traffic = 1;
   int positions_sent = 0;
   int block_count = 0;
 
@@ -251,11 +250,9 @@ module held_reset_tb;
       if (overhead_wanted) begin
         ing_block[p] = {66'd0, overhead_block(p, positions_sent)};
         ing_valid[p] = 2'b01;
-      end else if (traffic) begin
+      end else begin
         ing_block[p] = {66'd0, 4'hD, 4'(p), 24'(block_count), 32'(block_count) * 32'h9E3779B1, 2'b01};
         ing_valid[p] = 2'b01;
-      end else begin
-        ing_valid[p] = 2'b00;
       end
     end
     if (overhead_wanted)
@@ -471,8 +468,6 @@ module held_reset_tb;
     void'($value$plusargs("stride=%d", stride));
     void'($value$plusargs("limit_ns=%f", limit_ns));
     void'($value$plusargs("settle_ns=%f", settle_ns));
-    if ($test$plusargs("no_traffic"))
-      traffic = 0;
     if (transfer_name == "local") begin
       transfer = LOCAL;
     end else if (transfer_name == "result") begin
