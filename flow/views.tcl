@@ -78,35 +78,85 @@ if {$kind eq "constraints"} {
 # while the SDC is read.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
+
+# Read clk_ptx as a plain output of clk_tod
+# write_timing_model relates a clock arrival at an output to the clock's own
+# pins. A generated clock on the clk_ptx port stops clk_tod there and relates
+# the pin's arcs to clk_ptx itself, so it is left out, and the ptx_* output
+# delays, which the model does not use, are taken against clk_tod.
+rename create_generated_clock sdc_create_generated_clock
+proc create_generated_clock {args} {
+  if {[lindex $args [expr {[lsearch -exact $args -name] + 1}]] ne "clk_ptx"} {
+    sdc_create_generated_clock {*}$args
+  }
+}
+rename set_output_delay sdc_set_output_delay
+proc set_output_delay {args} {
+  set clock [lsearch -exact $args -clock]
+  if {$clock >= 0 && [lindex $args $clock+1] eq "clk_ptx"} {
+    lset args $clock+1 clk_tod
+  }
+  sdc_set_output_delay {*}$args
+}
 read_sdc constraints/$mode.sdc
-rename set_driving_cell ""
-rename sdc_set_driving_cell set_driving_cell
+foreach command {set_driving_cell create_generated_clock set_output_delay} {
+  rename $command ""
+  rename sdc_$command $command
+}
 
 # Write the Liberty view
 set library flexe_deskew_${mode}_$corner
 write_timing_model -library_name $library $view_dir/$library.lib
-
-# Drop the arcs of the forwarded clock's output pin
-# write_timing_model times clk_ptx as an output of its own generated clock.
-# Those arcs have no physical meaning, and their fall values change from one
-# session to the next on the same layout (3.99 ps and 8.87 ps at SS), so the
-# pin keeps only its direction and load. The integration notes give the
-# forwarded clock's delay from the routed database.
 set channel [open $view_dir/$library.lib]
 set text [read $channel]
 close $channel
-set start [string first "pin(\"clk_ptx\")" $text]
-if {$start < 0} {
+
+# Find the arcs of clk_ptx
+set start [string first "    pin(\"clk_ptx\") \{\n" $text]
+set end [string first "\n    \}\n" $text $start]
+if {$start < 0 || $end < 0} {
   puts "views: no clk_ptx pin in $view_dir/$library.lib"
   exit 1
 }
-set first [string first "timing()" $text $start]
-set last [string first "\n    \}" $text $start]
-if {$first < 0 || $first > $last} {
-  puts "views: no arcs on clk_ptx in $view_dir/$library.lib"
+set end [expr {$end + 5}]
+set pin_text [string range $text $start $end]
+set arcs [regexp -all -inline {\n      timing\(\) \{\n.*?\n      \}} $pin_text]
+set edges {}
+foreach arc $arcs {
+  set related ""
+  set type ""
+  regexp {related_pin : "(\w+)";} $arc -> related
+  regexp {timing_type : (\w+);} $arc -> type
+  dict set edges $related,$type $arc
+}
+if {[llength $arcs] != 2 || ![dict exists $edges clk_tod,rising_edge] || ![dict exists $edges clk_tod,falling_edge]} {
+  puts "views: clk_ptx in $view_dir/$library.lib has arcs other than the two edges of clk_tod"
   exit 1
 }
-set text "[string range $text 0 [expr {$first - 7}]][string range $text [expr {$last + 1}] end]"
+
+# Join the edges into one combinational arc from clk_tod
+# The clock path to the port is positive unate, so the timer traces only a
+# rise from the rising edge and only a fall from the falling edge. The other
+# table of each edge arc is written from a value that no path set, and it
+# changed between sessions on the same layout. The rise tables of the rising
+# edge and the fall tables of the falling edge hold the forwarded clock's
+# delay, and they become one arc through which a chip-level timer carries
+# clk_tod to the port.
+set tables {}
+foreach {type tables_of_edge} {rising_edge {cell_rise rise_transition} falling_edge {cell_fall fall_transition}} {
+  foreach table $tables_of_edge {
+    if {![regexp "\n        $table\\(\\w+?\\) \\{\n.*?\n        \\}" [dict get $edges clk_tod,$type] group]} {
+      puts "views: no $table in the $type arc of clk_ptx"
+      exit 1
+    }
+    append tables $group
+  }
+}
+set arc "\n      timing() {\n        related_pin : \"clk_tod\";\n        timing_sense : positive_unate;"
+append arc "\n        timing_type : combinational;$tables\n      \}"
+set first [string first [lindex $arcs 0] $pin_text]
+set pin_text "[string range $pin_text 0 [expr {$first - 1}]]$arc\n    \}"
+set text "[string range $text 0 [expr {$start - 1}]]$pin_text[string range $text [expr {$end + 1}] end]"
 set channel [open $view_dir/$library.lib w]
 puts -nonewline $channel $text
 close $channel
