@@ -515,13 +515,43 @@ edge in operation, and the negative-unate arcs belong to the mux's own
 flip-flops on the inverted PLL clocks, at about 30 ps. The views are written
 for SS and FF only, so there is no TT figure.
 
-The views time ``ptx_data`` from ``clk_tod`` but give ``clk_ptx`` no arc, so a
-chip timed with the views cannot time the peer link against the forwarded
-clock. The timer writes the pin as an output of its own generated clock, with
-fall values that changed from one session to the next on the same layout, so
-``flow/views.tcl`` removes those arcs. The table gives the
-forwarded clock's delay to its port instead, and `Peer link`_ gives the data
-window that sign-off checks at the pins.
+The views time ``ptx_data`` and ``ptx_valid`` from ``clk_tod``, and give
+``clk_ptx`` one combinational, positive-unate arc from ``clk_tod``, as for a
+clock buffer. A chip timed with the views therefore carries clk_tod through
+the block to ``clk_ptx``. Define the forwarded clock on the chip's own
+``clk_ptx`` pin as a generated clock of clk_tod with propagated latency, and
+time the peer link's transmit side against it. The arc is the same in every
+mode. Like the other output arcs, it holds the late delay without derates, as
+a table over the load on the pin:
+
+.. list-table:: ``clk_tod`` to ``clk_ptx`` in the views written from layout 2c, with 4 fF on the pin
+   :header-rows: 1
+
+   * - Corner
+     - Rising (ps)
+     - Falling (ps)
+   * - SS
+     - 131.8
+     - 142.1
+   * - FF
+     - 76.9
+     - 80.6
+
+``flow/views.tcl`` writes the views with ``clk_ptx`` read as a plain output
+of clk_tod. With the generated clock of the constraints on that port, the
+timer relates the pin's arcs to ``clk_ptx`` itself, and their values changed
+from one session to the next. The views of release 1.0 in ``handoff/`` were
+written before this change, with those arcs removed, so they give ``clk_ptx``
+no arc, and the insertion table above comes from them. Write the views again
+with ``make views`` to get the arc. `Peer link`_ gives the data window that
+sign-off checks at the pins.
+
+Every output arc of the views, this one included, already counts the 4 fF
+output load of the constraints once, and its table adds your load on top. In
+mode_a the output arcs read 12.3 to 15.2 ps later at SS, and 6.0 to 6.9 ps
+later at FF, than in views written after that load is removed. The forwarded
+clock and its data carry about the same excess, so the window between them
+at the pins moves by about 2 ps at most.
 
 Hold in flat timing
 -------------------
