@@ -28,7 +28,7 @@ module crc16_check (
   // Shift in block bit 2 first
   assign covered = payload[47:0];
 
-  // Split each tree between the two ingress stages
+  // Split each tree into two partial sums
   for (genvar k = 0; k < 16; k++) begin : g_crc
     localparam logic [47:0] MASK = crc_mask(4'(k));
     assign early_sum[k] = ^(covered[23:0] & MASK[23:0]) ^ payload[48 + k];
