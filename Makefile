@@ -51,7 +51,7 @@ $(STAMP_DIR)/scan.hash: FORCE
 	@STAGE_SETTINGS="THREADS" $(STAGE_HASH) $@ flow/scan_stitch.tcl flow/clock_trace.tcl flow/clock_regions.tcl $(FLOW_COMMON)
 
 $(STAMP_DIR)/place.hash: FORCE
-	@STAGE_SETTINGS="THREADS" $(STAGE_HASH) $@ flow/detail_place.tcl flow/scan_enable_tree.tcl flow/free_test_pins.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+	@STAGE_SETTINGS="THREADS" $(STAGE_HASH) $@ flow/detail_place.tcl flow/gate_clusters.tcl flow/clock_trace.tcl flow/clock_regions.tcl flow/scan_enable_tree.tcl flow/free_test_pins.tcl $(CONSTRAINTS) $(FLOW_COMMON)
 
 $(BUILD_DIR)/synth.v: $(STAMP_DIR)/synth.hash
 	mkdir -p $(LOG_DIR)

@@ -105,6 +105,36 @@ proc add_clock_buffer {name master_name x y input_net} {
   return $net
 }
 
+# Return the flip-flop clock pins that a clock gate drives
+proc gated_flops {gate} {
+  return [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+}
+
+# Take every flip-flop off its clock gate while the trees are built
+# The tree builder puts clock gates on a tree of their own, as it does
+# macros, and would leave the gated flip-flops out of the balance. The
+# trees are therefore built over all flip-flops, and each gate is put back
+# in place of the leaf buffer that its flip-flops got (below).
+set gate_flops [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict set gate_flops $inst [gated_flops $inst]
+  }
+}
+dict for {gate flops} $gate_flops {
+  set clock_pin [$gate findITerm CLK]
+  set clock_net [$clock_pin getNet]
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect $clock_net
+  }
+  $clock_pin disconnect
+}
+puts "cts: [dict size $gate_flops] clock gates taken off [llength [concat {*}[dict values $gate_flops]]] flip-flops"
+
 # Sort the registers below the root into their regions
 set bounds [clock_region_bounds]
 set port_sides [port_register_sides]
@@ -113,6 +143,7 @@ foreach iterm [core_clock_sinks] {
   set inst [$iterm getInst]
   dict lappend region_sinks [clock_region_of $inst $bounds $port_sides] $iterm
 }
+set region_flops $region_sinks
 
 # Hang each region on its own tap at the centre of its registers
 set tap_nets {}
@@ -244,6 +275,54 @@ dict for {region tap_net} $tap_nets {
   $tree_root rename clock_tap_$region
 }
 
+# Put each gate in place of the leaf buffer of its flip-flops
+# A gate and its flip-flops' leaf buffer were clustered alike, so most gates
+# find one leaf buffer that drives all of their flip-flops. The gate joins
+# that buffer's input net, takes the flip-flops back, and the buffer goes
+# when nothing is left on it. Gated and ungated flip-flops then sit below
+# the same number of stages from the tap, and no gate is a branch point
+# above the leaf level. A gate whose flip-flops hang on a port's net or a
+# tap joins that net.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set replaced 0
+set removed 0
+dict for {gate flops} $gate_flops {
+  set leaf_counts [dict create]
+  foreach iterm $flops {
+    dict incr leaf_counts [[$iterm getNet] getName]
+  }
+  set leaf_net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_counts] 0]]
+  set leaf [net_driver $leaf_net]
+  set target_net $leaf_net
+  if {$leaf ne "" && [string match BUF* [[$leaf getMaster] getName]] &&
+      ![regexp {^(clock_|sram_)} [$leaf getName]]} {
+    set target_net [[$leaf findITerm A] getNet]
+    incr replaced
+  }
+  [$gate findITerm CLK] connect $target_net
+  set gated_net [[$gate findITerm GCLK] getNet]
+  foreach iterm $flops {
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $gated_net
+    set old_driver [net_driver $old_net]
+    if {[llength [$old_net getITerms]] == 1 && $old_driver ne "" &&
+        ![regexp {^(clock_|sram_)} [$old_driver getName]]} {
+      odb::dbInst_destroy $old_driver
+      odb::dbNet_destroy $old_net
+      incr removed
+    }
+  }
+}
+puts "cts: $replaced of [dict size $gate_flops] clock gates put in place of leaf buffers, $removed leaf buffers removed"
+
 # Time the tree as built, before the SRAMs join it
 set ::clock_tree_built 1
 read_sdc constraints/mode_a.sdc
@@ -267,6 +346,68 @@ proc region_mean_arrival {sinks} {
   }
   return [expr {$sum / $count}]
 }
+
+# Match the gates to the leaf buffers
+# A gate's clock-to-output delay is longer than that of a leaf
+# BUFx12f in SLVT, which would put every gated flip-flop behind
+# the ungated ones of its region. Each pair of a gate master and a master
+# for the ungated leaf buffers is tried, and the pair that brings the mean
+# of the gated flip-flops nearest that of the ungated ones is kept. Slower
+# leaf buffers are of the same size in a higher threshold voltage, so the
+# leaf slew stays about the same.
+if {[dict size $gate_flops] > 0} {
+  set gated_pins {}
+  set ungated_pins {}
+  foreach iterm [concat {*}[dict values $region_sinks]] {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+      lappend gated_pins $iterm
+    } else {
+      lappend ungated_pins $iterm
+    }
+  }
+  set leaf_buffers {}
+  foreach iterm $ungated_pins {
+    set leaf [net_driver [$iterm getNet]]
+    if {$leaf ne "" && [string match BUF* [[$leaf getMaster] getName]] &&
+        ![regexp {^(clock_|sram_)} [$leaf getName]]} {
+      dict set leaf_buffers [$leaf getName] $leaf
+    }
+  }
+  set leaf_buffers [dict values $leaf_buffers]
+  set best ""
+  set best_difference 0.0
+  foreach leaf_master {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R} {
+    foreach leaf $leaf_buffers {
+      $leaf swapMaster [$db findMaster $leaf_master]
+    }
+    foreach gate_master {ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL} {
+      foreach gate [dict keys $gate_flops] {
+        $gate swapMaster [$db findMaster $gate_master]
+      }
+      estimate_parasitics -placement
+      set ungated_mean [region_mean_arrival $ungated_pins]
+      set difference [expr {[region_mean_arrival $gated_pins] - $ungated_mean}]
+      puts [format "cts: leaves %s, gates %s: ungated mean %.1f ps, gated %+.1f ps" \
+        $leaf_master $gate_master $ungated_mean $difference]
+      if {$best eq "" || abs($difference) < abs($best_difference)} {
+        set best [list $leaf_master $gate_master]
+        set best_difference $difference
+      }
+    }
+  }
+  lassign $best leaf_master gate_master
+  foreach leaf $leaf_buffers {
+    $leaf swapMaster [$db findMaster $leaf_master]
+  }
+  foreach gate [dict keys $gate_flops] {
+    $gate swapMaster [$db findMaster $gate_master]
+  }
+  estimate_parasitics -placement
+  puts [format "cts: %d ungated leaf buffers are %s, %d clock gates %s, gated flip-flops %+.1f ps" \
+    [llength $leaf_buffers] $leaf_master [dict size $gate_flops] $gate_master $best_difference]
+}
+
 # Match every region's mean arrival to the latest one
 # Regions differ in size and in their distance from the column buffers, so
 # the early ones get delay buffers ahead of their taps, one a round. Each is
@@ -295,7 +436,7 @@ proc region_means {region_sinks} {
 set delay_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set tolerance 3.0
-set means [region_means $region_sinks]
+set means [region_means $region_flops]
 dict for {region mean} $means {
   puts [format "cts: region %s mean clock arrival %.1f ps before matching" $region $mean]
 }
@@ -308,7 +449,7 @@ estimate_parasitics -placement
 set master_delays {}
 foreach master_name $delay_masters {
   $probe swapMaster [$db findMaster $master_name]
-  set added [expr {[region_mean_arrival [dict get $region_sinks $earliest]] - $earliest_mean}]
+  set added [expr {[region_mean_arrival [dict get $region_flops $earliest]] - $earliest_mean}]
   lappend master_delays $master_name $added
   puts [format "cts: %s adds %.1f ps ahead of a tap" $master_name $added]
 }
@@ -356,7 +497,7 @@ for {set round 0} {$round < 8} {incr round} {
     break
   }
   estimate_parasitics -placement
-  set means [region_means $region_sinks]
+  set means [region_means $region_flops]
   puts [format "cts: matching round %d added %d delay buffers, means %.1f to %.1f ps against %.1f ps" \
     $round $inserted [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $target]
 }
@@ -374,7 +515,7 @@ dict for {region mean} $means {
 # only the feed net, so no register moves.
 set weighted 0.0
 set sink_count 0
-dict for {region sinks} $region_sinks {
+dict for {region sinks} $region_flops {
   set weighted [expr {$weighted + [dict get $means $region] * [llength $sinks]}]
   incr sink_count [llength $sinks]
 }

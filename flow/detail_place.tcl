@@ -14,6 +14,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 # With the test pins freed, buffer_ports reaches every input but the clocks.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# Clone the clock gates per cluster of their flip-flops
+source flow/gate_clusters.tcl
+
 # Build the scan enable tree ahead of repair
 source flow/scan_enable_tree.tcl
 
