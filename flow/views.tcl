@@ -104,6 +104,13 @@ foreach command {set_driving_cell create_generated_clock set_output_delay} {
   rename sdc_$command $command
 }
 
+# Read the parasitics again with the constraints in place
+# The timer reduced each net's parasitics for the port loads of the SDC,
+# and write_timing_model, which takes those loads off, keeps the reduction.
+# Read once, every output arc carried the 4 fF load twice, 12.3 to 15.2 ps
+# at SS in mode_a on the layout of release 1.0.
+read_spef $build_dir/final.spef
+
 # Write the Liberty view
 set library flexe_deskew_${mode}_$corner
 write_timing_model -library_name $library $view_dir/$library.lib
