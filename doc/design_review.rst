@@ -347,8 +347,13 @@ The gating plan was reviewed in the same way before its RTL was written.
        their functional enable, which is low in reset. The held word of each crossing
        is data-only and a one-bit valid flag, cleared in the source's reset, decides
        whether the destination takes it.
-     - not yet run: bench runs with each reset alone asserted in each cycle of each
-       held-data transfer, on the RTL and on the netlist
+     - ``make held-reset`` (RTL, modes A and B) and ``make held-reset-netlist``
+       (synthesized netlist, mode A): each reset alone for 160 ns in every cycle
+       of the local timestamp, epoch and snapshot transfers, every word taken
+       equal to the word held. ``make held-reset-release-1.0`` shows release 1.0
+       failing every source case (``tests/held_reset/README.rst``). The valid flag
+       is read unsynchronized in the capture cycle, which these zero-delay runs
+       cannot judge (open item in the README).
    * - DR-31
      - low
      - The released core of 256.6 x 183.3 um holds release 1.0's 83,148 cells at 53%.

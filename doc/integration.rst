@@ -546,12 +546,11 @@ no arc, and the insertion table above comes from them. Write the views again
 with ``make views`` to get the arc. `Peer link`_ gives the data window that
 sign-off checks at the pins.
 
-Every output arc of the views, this one included, already counts the 4 fF
-output load of the constraints once, and its table adds your load on top. In
-mode_a the output arcs read 12.3 to 15.2 ps later at SS, and 6.0 to 6.9 ps
-later at FF, than in views written after that load is removed. The forwarded
-clock and its data carry about the same excess, so the window between them
-at the pins moves by about 2 ps at most.
+The views of release 1.0 also counted the 4 fF output load of the
+constraints once in every output arc, 12.3 to 15.2 ps at SS and 6.0 to 6.9
+ps at FF in mode_a, since the parasitics were read before the constraints.
+``flow/views.tcl`` now reads them again after the constraints, so a view's
+output tables start from the pin with no load of their own.
 
 Hold in flat timing
 -------------------

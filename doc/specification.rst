@@ -780,11 +780,65 @@ clock pins and the port registers on the four edges are not gated.
      - a snapshot is delivered
      - reset
 
+Each PHY lane clocks its wide load-enabled registers through gates of its
+own, and every lane gate drives data-only registers. Each gate's enable is the
+group's load enable and comes from a register or a few gates after one. For
+the overhead timestamp the CRC compare is registered at I1, so its enable at
+I2 is the lock walk alone. Every lane enable depends on registers that the
+lane's copy of ``rst_core_n`` clears, so it is low during a core reset and the
+held words keep their values. The read and write pointers and the counters
+``written`` and ``anchor_written``, whose two low bits load apart from the
+rest, keep a multiplexer on D.
+
+.. list-table:: Clock gates of each PHY lane
+   :header-rows: 1
+   :widths: 40 10 38 12
+
+   * - Gate
+     - Bits
+     - Opens when
+     - Registers
+   * - ``u_write.g_slot[0..2].u_slot_gate``
+     - 67 each
+     - a block is written into the gearbox slot
+     - data
+   * - ``u_write.u_word_gate``
+     - 268
+     - a gearbox word is complete
+     - data
+   * - ``u_write.u_staging.g_entry[i].u_entry_gate``
+     - 292
+     - the write staging entry is filled or shifted
+     - data
+   * - ``u_read.g_queue.u_queue.g_entry[i].u_entry_gate``
+     - 268
+     - the read staging entry is filled or shifted (``STAGING_DEPTH`` above 1)
+     - data
+   * - ``u_write.u_injection_gate``
+     - 17
+     - an error injection is armed
+     - data
+   * - ``u_ingress.u_oh_timestamp_gate``
+     - 48
+     - an overhead block is seen
+     - data
+   * - ``u_read.u_current_word_gate``
+     - 268
+     - the read side advances
+     - data
+   * - ``u_read.u_decode.u_corrected_data_gate``
+     - 268
+     - a corrected word is valid
+     - data
+
 The release sums ``sum`` and ``sum_plus_one`` (17 bits each) and the count
 ``remaining`` (16 bits) keep their multiplexer. They hold only when a
 decision releases no block, which two 17-bit comparisons decide, and that
 count cannot be known a cycle earlier without a second set of comparators.
-They load in most aligned cycles, so a gate would save little.
+They load in most aligned cycles, so a gate would save little. Their load
+enable is also the release decision, the slowest path of release 1.0
+(+20.3 ps at SS in mode A), which a gate would have to meet one stage
+earlier.
 
 Resets
 ~~~~~~
@@ -1022,7 +1076,8 @@ tree below its tap, with sinks clustered by place under their leaf buffers,
 and its root buffer of each region takes the place of the tap. The regions'
 mean arrivals are then matched to the latest one by delay buffers ahead of
 the early taps, so the port registers on both edges sit at the mean of the
-whole tree. Clock cells are LVT or SLVT.
+whole tree. Clock cells are LVT or SLVT, except the ungated leaf buffers,
+whose threshold voltage is chosen to match the gates (below).
 
 The budget at the slow corner is 90 ps for the two muxes, 110 ps for the
 trunk and 130 ps for the region trees and leaves, against the targets of 350
@@ -1031,9 +1086,24 @@ clock pin has its own buffer, fed from the tree node that puts it about 40
 ps ahead of the flip-flop mean, because the SRAMs need 50 ps of hold on
 every input and the read path gains the same time.
 
-Registers with a load enable hold their value through a multiplexer on D,
-and synthesis infers no clock gates. Every sink below the mux output is then
-a flip-flop or an SRAM clock pin, and no gated branch has to be balanced
-against the rest of the tree. A trial with 41 inferred gates gave 197 to 267
-ps of skew, since the tree builder clocked the gates on a tree of their own
-and padded both trees with delay chains (``runs/routed_trial.rst``).
+A clock gate takes the place of a leaf buffer. After global placement each
+gate of the RTL is cloned once for every cluster of its flip-flops inside one
+clock region, at most 16 flip-flops within 20 um, as the tree builder groups
+the sinks below a leaf buffer, and each clone sits at the centre of its
+cluster (``flow/gate_clusters.tcl``). The tree builder would put the gates on
+a tree of their own, as it does macros, so the region trees are built over
+all flip-flops with the gates taken off. Each gate then joins the input net
+of the leaf buffer that drives most of its flip-flops and takes its
+flip-flops back, and a leaf buffer left without loads is removed. Gated and
+ungated flip-flops so sit below the same number of stages from their tap,
+and no gate is a branch point above the leaf level. A gate's clock-to-output
+delay is longer than a leaf BUFx12f's, so the tree stage tries each pair of a
+gate size and a threshold voltage for the ungated leaf buffers, and keeps the
+pair that brings the gated flip-flops' mean arrival nearest the ungated one.
+Skew and insertion are measured at the flip-flop and SRAM clock pins, with
+the gates counted as tree stages.
+
+Release 1.0 had no clock gates. A trial before it with 41 gates inferred by
+synthesis gave 197 to 267 ps of skew, since the tree builder clocked the
+gates on a tree of their own and padded both trees with delay chains
+(``runs/routed_trial.rst``).
