@@ -25,6 +25,7 @@ BRANCH_WIDTH = 0.35
 LEAF_WIDTH = 0.12
 FLOP_SIZE = 0.45
 TAP_SIZE = 3.6
+GATE_SIZE = 2.2
 LABEL_HEIGHT = 3.6
 LEGEND_HEIGHT = 30.0
 
@@ -121,6 +122,13 @@ def marker(center, size):
     return db.DBox(center.x - half, center.y - half, center.x + half, center.y + half)
 
 
+def triangle(center, size):
+    half = size / 2
+    points = [db.DPoint(center.x - half, center.y - half), db.DPoint(center.x + half, center.y - half),
+              db.DPoint(center.x, center.y + half)]
+    return db.DPolygon(points)
+
+
 def diamond(center, size):
     half = size / 2
     points = [db.DPoint(center.x - half, center.y), db.DPoint(center.x, center.y + half),
@@ -179,6 +187,7 @@ def main():
     # The lines show connections, not routes. A net into an SRAM clock buffer
     # and the buffer's own net are drawn as SRAM feeds.
     drawn = {"trunk": 0, "branch": 0, "leaf": 0, "sram": 0}
+    gate_points = []
     sram_buffers = set()
     for net in tree["net"]:
         if net["driver_name"].startswith("sram_clock_buffer"):
@@ -200,9 +209,16 @@ def main():
             else:
                 branch_shapes[region].insert(segment(driver, point, BRANCH_WIDTH))
                 drawn["branch"] += 1
+                if load_kind == "gate":
+                    gate_points.append(point)
         if region == "trunk":
             cell_shapes.insert(marker(driver, 1.8))
     print("clock_picture: drew " + ", ".join(f"{count} {kind}" for kind, count in drawn.items()) + " connections")
+
+    # Mark the clock gates
+    for point in gate_points:
+        trunk_shapes.insert(triangle(point, GATE_SIZE))
+    print(f"clock_picture: marked {len(gate_points)} clock gates")
 
     # Mark the clock ports, the mux and the root buffer
     for _, point in tree["port"]:
@@ -263,6 +279,7 @@ def main():
         ("SRAM clock feed", lambda start, end: sram_feed_shapes.insert(segment(start, end, SRAM_FEED_WIDTH))),
         ("tap", lambda start, end: tap_shapes["north0"].insert(diamond((start + end) * 0.5, TAP_SIZE * 1.4))),
         ("flip-flop", lambda start, end: flop_shapes["north0"].insert(marker((start + end) * 0.5, FLOP_SIZE * 2))),
+        ("clock gate", lambda start, end: trunk_shapes.insert(triangle((start + end) * 0.5, GATE_SIZE))),
     ]
     for label, draw in items:
         draw(db.DPoint(x, legend_y), db.DPoint(x + 10.0, legend_y))

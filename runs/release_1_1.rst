@@ -1,0 +1,160 @@
+Release 1.1 layout
+==================
+
+Release 1.1 clocks every register group of 16 or more flip-flops with one
+load enable through a clock gate (specification, Clock gates). This record
+follows its layout from synthesis, in one build folder at ``THREADS=8``,
+beside release 1.0's clean-clone build of the same stages.
+
+Synthesis and floorplan
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``reports/synth_stat.txt``, ``floorplan.log``)
+     - Release 1.0
+     - Release 1.1
+   * - Cells after synthesis
+     - 83,156
+     - 69,675
+   * - Flip-flops
+     - 16,730
+     - 16,485
+   * - Clock gates
+     - 0
+     - 80
+   * - Cell area with the SRAMs
+     - 23,530.7 um2
+     - 22,355.6 um2
+   * - Core at 53% and 1.4:1
+     - 256.6 x 183.3 um
+     - 250.290 x 179.010 um
+   * - Die
+     - 48,983.4 um2
+     - 46,677.7 um2
+
+The outline follows the synthesized area, so the core shrank by 1,175 um2 of
+cells over 53%, with the same slices, SRAM row and pin order on each edge
+(DR-31). The gates removed 13,481 cells, most of them the multiplexers that
+held the gated groups, and 245 flip-flops went, mostly the partial CRC sums
+that each ingress port now compares at I1 and keeps as one match bit per
+block.
+
+Placement
+---------
+
+After global placement each gate is cloned once for every cluster of its
+flip-flops inside one clock region::
+
+    gate_clusters: 80 gates cloned into 712 over 7812 flip-flops
+    scan_enable_tree: 10 buffer levels, 1370 buffers, 17169 loads
+    scan_enable_tree: worst arrival 542.02 ps, slack 273.24 ps against the 888.8 ps bound
+
+The 712 test-enable pins joined the scan_enable tree, which still meets its
+bound in shift with 273 ps to spare.
+
+Clock tree, three attempts
+--------------------------
+
+The first attempt handed the gates' clock pins to the tree builder as sinks
+of their region trees. It put them on a macro tree of its own, with a root
+of its own below each tap, and the stage stopped::
+
+    [INFO CTS-0011]  Clock net "clock_tap_south2_net" for macros has 31 sinks.
+    [INFO CTS-0011]  Clock net "clock_tap_south2_net_regs" for registers has 940 sinks.
+    Error: cts.tcl, 268 cts: the tap of south2 drives 2 pins, not one tree root
+
+(That attempt ran on a copy of release 1.0's scan database with 14 gates
+put in by hand, to try the stage before the gated RTL was ready.)
+
+The second attempt stood a placeholder flip-flop in for each gate while the
+trees were built, and then moved each gate up beside the leaf buffer of its
+placeholder. The tree builder clustered up to 16 placeholders under one
+leaf, so one parent net took up to 16 gates, and the regions rich in gates
+came out late. South1, which holds the status snapshot, read 345.1 ps
+against 272.8 to 323.6 ps for the others, and matching every region to it
+put the flip-flop mean at 350.5 ps, over the 350 ps insertion target::
+
+    cts: region south1 mean clock arrival 345.1 ps before matching
+    cts: flip-flop mean clock arrival 350.5 ps, SRAM target 310.5 ps
+
+The third attempt, now in ``flow/cts.tcl``, builds the region trees over all
+flip-flops with the gates taken off, and then gives each gate the input net
+of the leaf buffer that drives most of its flip-flops. The gates and the
+leaf buffers were clustered alike, so the parent nets keep about their
+fanout::
+
+    cts: 712 of 712 clock gates put in place of leaf buffers, 166 leaf buffers removed
+
+A gate's clock-to-output delay (32.5 ps on average at SS) is longer than a
+leaf BUFx12f's in SLVT, so the stage tries each pair of a gate master and a
+threshold voltage for the ungated leaf buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ungated leaves
+     - Gates
+     - Ungated mean (ps)
+     - Gated against ungated (ps)
+   * - BUFx12f SLVT
+     - ICGx3 / x4 / x5 SLVT
+     - 284.1
+     - +12.4 / +12.2 / +13.3
+   * - BUFx12f LVT
+     - ICGx3 / x4 / x5 SLVT
+     - 289.6
+     - +6.6 / +6.3 / +7.4
+   * - BUFx12f RVT
+     - ICGx3 / x4 / x5 SLVT
+     - 299.4
+     - -3.5 / -3.7 / -2.7
+
+The RVT leaves with ICGx5 were kept (-2.7 ps). The region means then came to
+282.8 to 315.5 ps before matching and 311.6 to 318.7 ps after one round of
+12 delay buffers, and the flip-flop mean to 315.5 ps, against 311.9 ps for
+release 1.0 at the same stage. Each SRAM clock pin is 36.7 to 44.9 ps ahead
+of that mean.
+
+``runs/img/release_1_1_clock_tree.png`` draws the tree of this stage with the
+gates as black triangles.
+
+.. image:: img/release_1_1_clock_tree.png
+   :width: 600
+
+Repair and global routing
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (``reports/*_mode_a.rpt``, ``logs``)
+     - Release 1.0
+     - Release 1.1
+   * - Tree stage, setup WNS / TNS at SS
+     - -184.7 / -22,445.6 ps
+     - -145.7 / -4,081.7 ps
+   * - Tree stage, hold WNS
+     - -84.8 ps
+     - -91.5 ps
+   * - Hold buffers after the tree
+     - 3,943
+     - 5,771
+   * - After repair, setup / hold WNS
+     - +1.6 / +8.9 ps
+     - +2.2 / +6.9 ps
+   * - Global routes, setup WNS / TNS before repair
+     - -43.8 / -2,739.2 ps
+     - -29.9 / -638.8 ps
+   * - Hold buffers on the global routes, mode A and shift
+     - 679
+     - 431 and 174
+   * - After repair, setup / hold WNS
+     - -0.9 / +7.8 ps
+     - +0.4 / +6.5 ps
+   * - Global route overflow, usage
+     - 0, 21.03%
+     - 0, 20.63%
+
+The tree stage needed 1,828 more hold buffers than release 1.0's.
