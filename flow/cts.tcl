@@ -348,13 +348,34 @@ proc region_mean_arrival {sinks} {
 }
 
 # Match the gates to the leaf buffers
-# A gate's clock-to-output delay is longer than that of a leaf
-# BUFx12f in SLVT, which would put every gated flip-flop behind
-# the ungated ones of its region. Each pair of a gate master and a master
-# for the ungated leaf buffers is tried, and the pair that brings the mean
-# of the gated flip-flops nearest that of the ungated ones is kept. Slower
-# leaf buffers are of the same size in a higher threshold voltage, so the
-# leaf slew stays about the same.
+# A gate's clock-to-output delay is longer than that of a leaf BUFx12f in
+# SLVT, which puts the gated flip-flops behind the ungated ones of their
+# region. Each pair of a gate master and a threshold voltage for the ungated
+# leaf buffers is tried, and the pair with the shortest late tail, the most
+# that any region's latest flip-flop comes after its region's mean, is kept.
+# The regions' means are matched below and the SRAMs are set from the mean,
+# so that tail sets the skew and the insertion delay. On release 1.1's first
+# layout, RVT leaves brought the gated and ungated means within 3 ps but put
+# the channel's densest leaves 35 ps after their region's mean.
+proc region_late_tail {region_flops} {
+  sta::find_timing_cmd 0
+  set worst 0.0
+  dict for {region sinks} $region_flops {
+    set times {}
+    foreach iterm $sinks {
+      set arrival [clock_rise_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      if {$arrival ne ""} {
+        lappend times $arrival
+      }
+    }
+    if {![llength $times]} {
+      error "cts: no clock arrival found in region $region"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set worst [expr {max($worst, [tcl::mathfunc::max {*}$times] - $mean)}]
+  }
+  return $worst
+}
 if {[dict size $gate_flops] > 0} {
   set gated_pins {}
   set ungated_pins {}
@@ -376,7 +397,7 @@ if {[dict size $gate_flops] > 0} {
   }
   set leaf_buffers [dict values $leaf_buffers]
   set best ""
-  set best_difference 0.0
+  set best_tail 0.0
   foreach leaf_master {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R} {
     foreach leaf $leaf_buffers {
       $leaf swapMaster [$db findMaster $leaf_master]
@@ -388,11 +409,12 @@ if {[dict size $gate_flops] > 0} {
       estimate_parasitics -placement
       set ungated_mean [region_mean_arrival $ungated_pins]
       set difference [expr {[region_mean_arrival $gated_pins] - $ungated_mean}]
-      puts [format "cts: leaves %s, gates %s: ungated mean %.1f ps, gated %+.1f ps" \
-        $leaf_master $gate_master $ungated_mean $difference]
-      if {$best eq "" || abs($difference) < abs($best_difference)} {
+      set tail [region_late_tail $region_flops]
+      puts [format "cts: leaves %s, gates %s: ungated mean %.1f ps, gated %+.1f ps, late tail %.1f ps" \
+        $leaf_master $gate_master $ungated_mean $difference $tail]
+      if {$best eq "" || $tail < $best_tail} {
         set best [list $leaf_master $gate_master]
-        set best_difference $difference
+        set best_tail $tail
       }
     }
   }
@@ -404,8 +426,8 @@ if {[dict size $gate_flops] > 0} {
     $gate swapMaster [$db findMaster $gate_master]
   }
   estimate_parasitics -placement
-  puts [format "cts: %d ungated leaf buffers are %s, %d clock gates %s, gated flip-flops %+.1f ps" \
-    [llength $leaf_buffers] $leaf_master [dict size $gate_flops] $gate_master $best_difference]
+  puts [format "cts: %d ungated leaf buffers are %s, %d clock gates %s, late tail %.1f ps" \
+    [llength $leaf_buffers] $leaf_master [dict size $gate_flops] $gate_master $best_tail]
 }
 
 # Match every region's mean arrival to the latest one

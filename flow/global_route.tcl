@@ -110,7 +110,12 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 source flow/free_test_pins.tcl
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -verbose
-set hold_margin [sta::time_sta_ui 10e-12]
+
+# Repair hold to 16 ps on the global routes
+# Extraction of the detailed routes took 5.6 ps from the worst hold path of
+# release 1.0 (10 ps here, 4.39 ps at FF in sign-off), and the integration
+# notes reserve 6 ps of hold inside the block for flat timing at the top.
+set hold_margin [sta::time_sta_ui 16e-12]
 source flow/port_hold_margin.tcl
 
 # Cap the hold buffers on the global routes

@@ -158,3 +158,60 @@ Repair and global routing
      - 0, 20.63%
 
 The tree stage needed 1,828 more hold buffers than release 1.0's.
+
+Layout 1.1a, routed
+-------------------
+
+Detailed routing ended with no violation and 630,139 um of wire (release
+1.0: 682,572 um), and the ECO stage made 8 threshold-voltage swaps. The
+design area was 25,230 um2 with the SRAMs, 12,654 um2 of cells against
+13,328 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``reports/final_mode_a.rpt``, ``scripts/clock_tree.tcl``)
+     - Layout 1.1a
+     - Target
+   * - Setup WNS, mode_a at SS
+     - +14.0 ps
+     - 0
+   * - Hold WNS at FF
+     - -5.9 ps, 5 endpoints
+     - 0 (6 ps for flat timing)
+   * - clk_core skew, flip-flop and SRAM pins
+     - 87.5 ps (266.5 to 354.0 ps)
+     - 80 ps
+   * - Insertion, latest flip-flop, mode_b
+     - 357.9 ps
+     - 350 ps
+
+The clock check of this layout still took the gates' clock pins for sinks
+and read 94.2 ps of skew from the earliest gate. A gate is a stage of the
+tree, so ``scripts/clock_tree.tcl`` now takes skew and insertion at the
+flip-flop and SRAM clock pins alone, as the specification defines them.
+
+The latest flip-flops were the payload SRAM's input registers of PHY 3 in
+channel 3, up to 354.0 ps, below RVT leaf buffers of 10 and 11 loads::
+
+    354.0 u_lane3.u_buffer.u_payload.data_q\[126\] <- clkbuf_leaf_60_clock_tap_channel3_net BUFx12f_ASAP7_75t_R fanout 11
+    353.9 u_lane3.u_buffer.u_payload.data_q\[219\] <- clkbuf_leaf_60_clock_tap_channel3_net BUFx12f_ASAP7_75t_R fanout 11
+    293.6 u_tod_sync.core_offset\[40\] <- u_tod_sync.u_core_offset_gate.u_icg ICGx5_ASAP7_75t_SL fanout 13
+
+The RVT leaves matched the means of gated and ungated flip-flops, but an
+RVT buffer's delay grows with its load and input slope much more than an
+SLVT one's, so the loaded leaves of the dense channel came 35 ps after their
+region's mean. The worst hold path was a scan path into one of these late
+registers from an early gated flip-flop of the read stage (-5.9 ps at FF,
+68 ps apart before the common path).
+
+Two changes follow, both from the tree stage on:
+
+- The tree stage now keeps the pair of gate size and leaf threshold voltage
+  with the shortest late tail, the most that any region's latest flip-flop
+  comes after its region's mean, instead of the pair with the nearest means.
+  Regions are matched by their means and the SRAMs set from the mean, so
+  that tail sets skew and insertion.
+- The repair on the global routes takes hold to 16 ps instead of 10 ps, in
+  mode A and in shift, so that extraction leaves the 6 ps that flat timing at
+  the top may take (release 1.0 lost 5.6 ps there on its worst path).

@@ -55,8 +55,15 @@ if {[info exists ::env(CHECK_MODE)]} {
     puts [format "%s: %s %s arrivals %.1f to %.1f ps, span %.1f ps" $check_name $check_mode $kind \
       [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
   }
-  lassign [lindex $arrivals 0] earliest earliest_kind earliest_pin
-  lassign [lindex $arrivals end] latest latest_kind latest_pin
+  # Take skew and insertion at the flip-flop and SRAM clock pins
+  # A clock gate is a stage of the tree, in place of a leaf buffer, so its
+  # clock pin is no sink of its own.
+  set sink_arrivals [lmap row $arrivals {
+    if {[lindex $row 1] eq "gate"} continue
+    set row
+  }]
+  lassign [lindex $sink_arrivals 0] earliest earliest_kind earliest_pin
+  lassign [lindex $sink_arrivals end] latest latest_kind latest_pin
   set skew [expr {$latest - $earliest}]
   if {$skew == 0.0} {
     check_fail $check_name "$check_mode: every sink has the same arrival, so the clocks are ideal and the tree is not timed"
