@@ -1099,7 +1099,9 @@ ungated flip-flops so sit below the same number of stages from their tap,
 and no gate is a branch point above the leaf level. A gate's clock-to-output
 delay is longer than a leaf BUFx12f's, so the tree stage tries each pair of a
 gate size and a threshold voltage for the ungated leaf buffers, and keeps the
-pair that brings the gated flip-flops' mean arrival nearest the ungated one.
+pair with the shortest late tail, the most that a region's latest flip-flop
+comes after the region's mean. The regions are matched by their means and
+the SRAMs are set from the mean, so that tail sets skew and insertion.
 Skew and insertion are measured at the flip-flop and SRAM clock pins, with
 the gates counted as tree stages.
 
