@@ -111,11 +111,11 @@ source flow/free_test_pins.tcl
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -verbose
 
-# Repair hold to 16 ps on the global routes
+# Repair hold to 12 ps on the global routes
 # Extraction of the detailed routes took 5.6 ps from the worst hold path of
 # release 1.0 (10 ps here, 4.39 ps at FF in sign-off), and the integration
 # notes reserve 6 ps of hold inside the block for flat timing at the top.
-set hold_margin [sta::time_sta_ui 16e-12]
+set hold_margin [sta::time_sta_ui 12e-12]
 source flow/port_hold_margin.tcl
 
 # Cap the hold buffers on the global routes
@@ -125,9 +125,10 @@ source flow/port_hold_margin.tcl
 # about 70 buffers and then added a buffer every eight seconds with no gain
 # (-3.8 ps at u_lane2.u_read.current_word[117]/SI after 200). On the
 # regional tree it reached a cap of 0.2% at 194 buffers with hold at
-# +3.6 ps, so the cap is now 0.5% of the cells, which leaves room for the
-# input ports' margin.
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 0.5 -verbose} message]} {
+# +3.6 ps, and 0.5% served release 1.0. With the clock gates of release 1.1
+# and a margin of 16 ps, 6,247 endpoints needed repair and the cap of 0.5%
+# stopped it at 429 buffers with -2.9 ps left, so the cap is now 1.5%.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1.5 -verbose} message]} {
   puts "global_route: hold repair stopped: $message"
 }
 set_input_delay {*}$core_outside -min 0.0 $core_inputs

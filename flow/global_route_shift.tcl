@@ -6,7 +6,7 @@
 # the scan mux, so the mean arrival that the port budgets follow moves, and
 # the routed layout of the first closure round missed hold by 0.45 ps at FF
 # on four ingress port registers. This session loads the shift
-# constraints and repairs hold alone, at the same margin of 16 ps. The shift
+# constraints and repairs hold alone, at the same margin of 12 ps. The shift
 # period of 10 ns leaves any path setup slack here, so the buffers it adds
 # are capped and listed, and the ECO stage times them in every mode.
 
@@ -24,7 +24,7 @@ estimate_parasitics -global_routing
 report_stage global_route_repair shift
 
 set before [llength [$block getInsts]]
-set hold_margin [sta::time_sta_ui 16e-12]
+set hold_margin [sta::time_sta_ui 12e-12]
 source flow/port_hold_margin.tcl
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 0.2 -verbose} message]} {
   puts "global_route_shift: hold repair stopped: $message"

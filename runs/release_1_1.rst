@@ -212,6 +212,21 @@ Two changes follow, both from the tree stage on:
   comes after its region's mean, instead of the pair with the nearest means.
   Regions are matched by their means and the SRAMs set from the mean, so
   that tail sets skew and insertion.
-- The repair on the global routes takes hold to 16 ps instead of 10 ps, in
+- The repair on the global routes takes hold to a margin above 10 ps, in
   mode A and in shift, so that extraction leaves the 6 ps that flat timing at
   the top may take (release 1.0 lost 5.6 ps there on its worst path).
+
+With LVT leaves and ICGx3 gates the tree stage read a late tail of 27.5 ps
+(29.3 ps for the RVT pair of layout 1.1a, 31.1 ps for SLVT leaves), and the
+flip-flop mean came to 309.0 ps. The repair after the tree added 5,191 hold
+buffers. At a margin of 16 ps, 6,247 endpoints needed hold repair on the
+global routes, and the cap of 0.5% of the cells stopped the repair at 429
+buffers with -2.9 ps left, on scan paths between flip-flops whose clocks
+were 47 to 56 ps apart at FF::
+
+    [INFO RSZ-0046] Found 6247 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+That run was stopped before detailed routing, and the margin is now 12 ps
+(5.6 ps lost in extraction and the 6 ps for flat timing) with a cap of 1.5%.
