@@ -230,3 +230,31 @@ were 47 to 56 ps apart at FF::
 
 That run was stopped before detailed routing, and the margin is now 12 ps
 (5.6 ps lost in extraction and the 6 ps for flat timing) with a cap of 1.5%.
+
+Power before layout
+-------------------
+
+The plan was to estimate power at synthesis and placement from the
+workload's activity, beside release 1.0's at the same stages, before the
+layout was built. The sign-off power check needs extracted wires, so the
+estimate needed a script of its own: a gate-level run of the workload on the
+synthesized netlist in Verilator, its SAIF read into OpenSTA at TT. That
+script did not give usable figures, and it is not in the repository:
+
+- OpenSTA's activity propagation put 3.6e7 toggles per second on the clock
+  mux output, whose simulated rate is 2.25e9, so every register and SRAM
+  clock pin came out almost idle (5.67 mW of registers on release 1.0's
+  netlist against the sign-off check's 28.27 mW).
+- Verilator leaves out the nets whose names start with an underscore, most
+  of the synthesized logic, and the timer filled in 61% of the pins.
+
+No estimate at synthesis or placement was therefore recorded, for either
+release. The cell counts above stand in for it, and the power result below
+comes from the sign-off power check on the routed layouts.
+
+Sign-off's power figure of release 1.0, 114.24 mW, holds 51.71 mW of SRAM
+power: the macros' Liberty views give 25.71 mW for the eight SRAMs, and the
+specification's figures (5 mW and 1.5 mW a macro) add 26 mW. The standard
+cells take 62.53 mW (clock network 19.05 mW, registers 28.27 mW, logic
+15.21 mW). An aim of 105.4 mW in all is therefore 8.8 mW, or 14%, off the
+standard cells, since the gates do not change the SRAMs' power.
