@@ -323,6 +323,63 @@ dict for {gate flops} $gate_flops {
 }
 puts "cts: $replaced of [dict size $gate_flops] clock gates put in place of leaf buffers, $removed leaf buffers removed"
 
+# Split the parent nets that the gates overload
+# The tree builder sized each parent buffer for its leaf buffers alone, and
+# most leaf buffers keep some ungated flip-flops, so the gates add to the
+# parents' loads. On layout 1.1b one parent drove 27 leaf buffers and gates
+# with a slope of 126 ps at FF, and two gates on it differed by 35 ps. A
+# parent with more than parent_fanout loads is cloned, and the loads are
+# shared between the two by place, so every gate and leaf buffer keeps its
+# number of stages from the tap.
+set parent_fanout 14
+proc load_center {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+set pending {}
+dict for {gate flops} $gate_flops {
+  lappend pending [[$gate findITerm CLK] getNet]
+}
+set split_count 0
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] ||
+      [regexp {^(clock_|sram_)} [$driver getName]]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm
+  }]
+  if {[llength $loads] <= $parent_fanout} {
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $loads]
+  set moved [lmap load [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $load 2}]
+  lassign [load_center $moved] x y
+  set clone_net [add_clock_buffer [$driver getName]_split$split_count [[$driver getMaster] getName] \
+    $x $y [[$driver findITerm A] getNet]]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  incr split_count
+  lappend pending $net $clone_net [[$driver findITerm A] getNet]
+}
+puts "cts: $split_count parent buffers cloned to keep at most $parent_fanout loads below a gate's parent"
+
 # Time the tree as built, before the SRAMs join it
 set ::clock_tree_built 1
 read_sdc constraints/mode_a.sdc

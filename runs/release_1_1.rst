@@ -258,3 +258,68 @@ specification's figures (5 mW and 1.5 mW a macro) add 26 mW. The standard
 cells take 62.53 mW (clock network 19.05 mW, registers 28.27 mW, logic
 15.21 mW). An aim of 105.4 mW in all is therefore 8.8 mW, or 14%, off the
 standard cells, since the gates do not change the SRAMs' power.
+
+Layout 1.1b
+-----------
+
+Layout 1.1b (flow eab19ff, the hold margin of 12 ps)
+routed with no violation and 630,242 um of wire. The repairs added 5,191
+hold buffers after the tree, 1,284 on the global routes in mode A, where the
+cap of 1.5% stopped the repair at +8.4 ps, and 174 in shift. The ECO stage
+made 6 threshold-voltage swaps.
+
+.. image:: img/release_1_1b.png
+   :width: 600
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout 1.1b
+     - Release 1.0
+     - Target
+   * - Setup WNS, mode_a at SS (``reports/final_mode_a.rpt``)
+     - +13.0 ps
+     - +20.3 ps
+     - 0
+   * - Hold WNS at FF
+     - -5.7 ps, 5 endpoints in mode A
+     - +4.39 ps
+     - 0 (6 ps for flat timing)
+   * - clk_core skew (``scripts/clock_tree.tcl``)
+     - 85.8 ps
+     - 61.0 ps
+     - 80 ps
+   * - Insertion, mode_b
+     - 331.9 ps
+     - 320.4 ps
+     - 350 ps
+   * - SRAM clock pins from the flip-flop mean
+     - -46.4 ps
+     - -41.1 ps
+     - about -40 ps
+   * - Gray bus skew, SLVT share
+     - 168.0 ps, 7.7%
+     - 154.1 ps, 8.4%
+     - 888.8 ps, 32%
+
+The five hold misses are scan paths between the gearbox slots of PHY 0's
+write side, from one clone of a slot gate to another on the same parent
+buffer::
+
+     18.93  132.21 ^ clkbuf_3_1_0_clock_tap_north0_net/Y (BUFx12f_ASAP7_75t_SL)
+     29.93  162.14 ^ u_lane0.u_write.g_slot[2].u_slot_gate.u_icg_3/GCLK (ICGx3_ASAP7_75t_SL)
+     ...
+     22.76  158.18 ^ clkbuf_3_1_0_clock_tap_north0_net/Y (BUFx12f_ASAP7_75t_SL)
+     64.82  223.00 ^ u_lane0.u_write.g_slot[2].u_slot_gate.u_icg_2/GCLK (ICGx3_ASAP7_75t_SL)
+               -5.67   slack (VIOLATED)
+
+The parent buffer drove 27 leaf buffers and gates, and its slope at the
+gates was 126 ps at FF. The two gates of one slot on that net read 29.9 ps
+in the launch path and 64.8 ps in the capture path, and no threshold-voltage
+swap mends a scan path with no logic on it. The tree
+builder had sized each parent for its leaf buffers alone. Most leaf buffers
+keep some ungated flip-flops once the gates take theirs back (only 166 of
+them were left empty and removed), so the 712 gates came on top. The tree
+stage now clones a parent buffer with more than 14 loads below a gate's
+parent net and shares its loads by place, which keeps every stage count.
