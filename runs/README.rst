@@ -141,6 +141,33 @@ Runs
      - 
      - 
      - 12,620
+   * - release 1.1 layout 1.1a (0168ca1, RVT leaves)
+     - :doc:`release_1_1`
+     - detailed route, ECO
+     - +14.0
+     - 0
+     - -5.9 (FF)
+     - 0
+     - 0 (router)
+     - 12,654
+   * - release 1.1, hold margin 16 ps on the global routes (db815c1)
+     - :doc:`release_1_1`
+     - global route (stopped)
+     - +1.2
+     - 0
+     - -2.9
+     - 0
+     - 
+     - 
+   * - release 1.1 layout 1.1b (eab19ff), full ``signoff``: slack (hold) fails
+     - :doc:`release_1_1`
+     - detailed route, GDS, full sign-off
+     - +13.0 (sign-off)
+     - 0
+     - -5.7 (FF, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 12,475
 
 Empty cells were not measured at that stage: there is no global route, so no
 overflow, and no detailed route, so no DRC count.

@@ -323,3 +323,87 @@ keep some ungated flip-flops once the gates take theirs back (only 166 of
 them were left empty and removed), so the 712 gates came on top. The tree
 stage now clones a parent buffer with more than 14 loads below a gate's
 parent net and shares its loads by place, which keeps every stage count.
+
+Sign-off of layout 1.1b
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A full ``signoff run`` on layout 1.1b (``-j 10``, 35 minutes) passed 27
+checks. It failed ``slack`` on hold alone and ``record``, whose figures are
+still release 1.0's, and left ``rebuilt`` open, since the hand-off views in
+``handoff/`` are release 1.0's::
+
+    FAIL  slack        72 of 75 items passed, 1100 s
+    hold/mode_a/FF: -0.005675 ns (at least 0), u_lane0.u_write.g_slot[2].held[10]/QN to
+      u_lane0.u_write.g_slot[2].held[8]/SI; 14 of 34808 endpoints miss, by 0.0335 ns in all
+    SIGNOFF FAIL flexe_deskew (not signed off): 27 passed; failed: slack, record; open: rebuilt
+
+Every other check passed: lock, design, bench, coverage (100% of lines,
+97.7% of branches), mutants (96.7%, 90% in control logic), gatesim 24 of 24
+on both netlists, size, equiv, rtl, structure, crossings 26 of 26, placement,
+macros, grid, routing, lvs, drc, power, ir, parasitics, corners, clocks 42 of
+42, electrical 19 of 19, sdc, constrained, exceptions and both goals.
+
+Power
+~~~~~
+
+The sign-off power check reads the workload's activity at TT, as for
+release 1.0. Its split comes from the same report (``figures`` of
+``report.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (layout 2c)
+     - Layout 1.1b
+     - Change
+   * - Power on the workload
+     - 114.24 mW
+     - 101.72 mW
+     - -12.52 mW (-11.0%)
+   * - Clock network
+     - 19.05 mW
+     - 16.18 mW
+     - -15.1%
+   * - Registers
+     - 28.27 mW
+     - 21.16 mW
+     - -25.1%
+   * - Logic
+     - 15.21 mW
+     - 12.61 mW
+     - -17.1%
+   * - SRAMs (Liberty views and the specification's figures)
+     - 51.71 mW
+     - 51.77 mW
+     -
+   * - Standard cells
+     - 62.53 mW
+     - 49.95 mW
+     - -20.1%
+   * - Cells after synthesis (``size``)
+     - 83,148
+     - 69,667
+     - -16.2%
+   * - Placed cells, cell area
+     - 91,102, 13,327.8 um2
+     - 80,921, 12,475.3 um2
+     - -6.4% of area
+   * - Die area
+     - 48,983.4 um2
+     - 46,677.7 um2
+     - -4.7%
+   * - Hold buffers after the tree, on the global routes
+     - 3,943, 679
+     - 5,191, 1,284 and 174 in shift
+     -
+   * - Static IR drop, worst rail
+     - 0.87%
+     - 1.21%
+     -
+
+The power is within the 105.4 mW aim, and the standard cells' share fell by
+a fifth. The registers gain most, since a gated flip-flop's clock pin is
+quiet while its group holds. The clock network fell less, because every gate
+draws power on each clock edge in place of a leaf buffer. The IR drop rose with the
+smaller die and stays within the 2% limit.
