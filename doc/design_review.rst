@@ -361,5 +361,6 @@ The gating plan was reviewed in the same way before its RTL was written.
        outline would start at about 51% utilization.
      - The outline is set again from release 1.1's own synthesis at 53% and 1.4:1,
        with the same pin order on each edge. The die-area goal still bounds it.
-     - not yet run: the project's floorplan check and ``signoff`` goals on the
-       release 1.1 layout
+     - the project's floorplan check in CI (250.3 x 179.0 um core at 53%) and
+       ``signoff`` goals on layout 1.1b, 46,677.7 um2 of die against 49,400 um2
+       (``runs/release_1_1.rst``)
