@@ -662,6 +662,9 @@ are off the chains. In scan test:
   shift period before the next edge of ``clk_scan``, ``clk_tod``, ``clk_prx``
   or ``pclk``. It is bounded to 888.8 ps from the pin to every scan-enable
   pin, with no hold check.
+- In release 1.1 ``scan_enable`` also drives the test enable of every clock
+  gate, so every gate passes its clock in shift, and the functional enable
+  decides in capture. Those 712 pins are inside the same 888.8 ps bound.
 - Shift the clk_core chains on ``clk_scan`` and the others on their own
   clock ports.
 
@@ -736,7 +739,10 @@ corner. Place the neighbours' pins in the same order.
        ``rst_tod_n``, ``rst_prx_n``, ``rate_sel``, ``test_mode``,
        ``scan_enable``, ``scan_in[18:0]``, ``scan_out[18:0]``
 
-The die is 261.036 x 187.65 um on layout 2c. The three core clock
+The die is 261.036 x 187.65 um on layout 2c (release 1.0). Release 1.1 sets
+the outline again from its own synthesis, at the same 53% and 1.4:1 with the
+same pin order on each edge: its die is 254.61 x 183.33 um on layout 1.1b,
+and every pin moves with the edges. The three core clock
 pins sit at x = 127.7, 129.6 and 131.4 um on the south edge, beside the clock
 muxes, which are the root of the clk_core tree, so route the PLL clocks to
 that point.
