@@ -1094,7 +1094,9 @@ cluster (``flow/gate_clusters.tcl``). The tree builder would put the gates on
 a tree of their own, as it does macros, so the region trees are built over
 all flip-flops with the gates taken off. Each gate then joins the input net
 of the leaf buffer that drives most of its flip-flops and takes its
-flip-flops back, and a leaf buffer left without loads is removed. Gated and
+flip-flops back, and a leaf buffer left without loads is removed. A parent
+buffer that then carries more than 14 leaf buffers and gates is cloned, and
+the two share its loads by place. Gated and
 ungated flip-flops so sit below the same number of stages from their tap,
 and no gate is a branch point above the leaf level. A gate's clock-to-output
 delay is longer than a leaf BUFx12f's, so the tree stage tries each pair of a
