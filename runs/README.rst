@@ -168,6 +168,15 @@ Runs
      - 0
      - 0 (router and deck)
      - 12,475
+   * - release 1.1 layout 1.1c (ef93a04), parents cloned
+     - :doc:`release_1_1`
+     - detailed route, ECO, final report
+     - +15.3
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 (router)
+     - 
 
 Empty cells were not measured at that stage: there is no global route, so no
 overflow, and no detailed route, so no DRC count.

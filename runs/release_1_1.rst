@@ -117,8 +117,8 @@ The RVT leaves with ICGx5 were kept (-2.7 ps). The region means then came to
 release 1.0 at the same stage. Each SRAM clock pin is 36.7 to 44.9 ps ahead
 of that mean.
 
-``runs/img/release_1_1_clock_tree.png`` draws the tree of this stage with the
-gates as black triangles.
+``runs/img/release_1_1_clock_tree.png`` draws the tree, with the gates as
+black triangles, as it came out on layout 1.1c below.
 
 .. image:: img/release_1_1_clock_tree.png
    :width: 600
@@ -407,3 +407,34 @@ a fifth. The registers gain most, since a gated flip-flop's clock pin is
 quiet while its group holds. The clock network fell less, because every gate
 draws power on each clock edge in place of a leaf buffer. The IR drop rose with the
 smaller die and stays within the 2% limit.
+
+Layout 1.1c
+-----------
+
+Layout 1.1c (flow ef93a04) clones the overloaded parents: 65 parent buffers
+were cloned at the tree stage, and the late tail there came to 22.1 ps
+(27.5 ps without the clones), with LVT leaves and ICGx4 gates. The repairs
+added 6,000 hold buffers after the tree, 1,297 on the global routes (hold
++10.9 ps there, with the cap of 1.5% reached) and 176 in shift. Detailed
+routing ended with no violation and 631,866 um of wire, and the ECO stage
+found nothing to swap::
+
+    eco: setup 15.3 ps, hold 2.2 ps after the swaps
+    clock_tree: mode_b skew 68.7 ps, insertion 332.6 ps, SRAM clock pins -34.9 ps from the flip-flop mean (303.3 ps), clock gates -29.3 ps
+    clock_tree: mode_b insertion split: muxes 61.8, trunk 141.0, region tree 99.6, leaf wires 1.0 ps (14 taps)
+    CHECK clock_skew 68.7 80.0 PASS
+    CHECK clock_insertion 332.6 350.0 PASS
+
+.. image:: img/release_1_1c.png
+   :width: 600
+
+Setup is +15.3 ps in mode_a at SS and hold +2.2 ps at FF in the flow's
+final report, with skew and insertion within their targets in both modes.
+The hold margin is under the 6 ps that the integration notes reserve for
+flat timing, as it was in release 1.0 (4.39 ps). The hold buffers grew to
+7,473 against release 1.0's 4,622. The tree picture at the top of this
+record is drawn from this layout.
+
+Not yet run on layout 1.1c at the time of this record: the full sign-off
+run (started), the project's other checks, the hand-off views, and the two
+results on its routed netlist.
