@@ -435,6 +435,27 @@ flat timing, as it was in release 1.0 (4.39 ps). The hold buffers grew to
 7,473 against release 1.0's 4,622. The tree picture at the top of this
 record is drawn from this layout.
 
+The timer holds every gate's enable as a setup and hold check at the gate's
+latch. The final reports name the worst enable path of each mode
+(``reports/final_gate_enable_*.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Worst enable setup (SS)
+     - Worst enable hold (FF)
+   * - mode_a
+     - +31.99 ps, ``u_lane2.u_write.fill[0]`` to a gearbox slot gate of PHY 2
+     - +56.61 ps, ``u_lane1.u_read.u_decode.corrected`` to counter 8's gate
+   * - mode_b
+     - +498.39 ps, ``u_align_ctrl.u_local.held_valid`` to the peer link's
+       second-half gate
+     - +56.61 ps, the same path as in mode_a
+   * - shift
+     - +169.40 ps, ``rst_tod_n`` to the peer link's second-half gate
+     - +56.61 ps, the same path as in mode_a
+
 Not yet run on layout 1.1c at the time of this record: the full sign-off
 run (started), the project's other checks, the hand-off views, and the two
 results on its routed netlist.
