@@ -456,6 +456,20 @@ latch. The final reports name the worst enable path of each mode
      - +169.40 ps, ``rst_tod_n`` to the peer link's second-half gate
      - +56.61 ps, the same path as in mode_a
 
-Not yet run on layout 1.1c at the time of this record: the full sign-off
-run (started), the project's other checks, the hand-off views, and the two
-results on its routed netlist.
+A full ``signoff run`` on layout 1.1c (``-j 12``, 30 minutes) passed 27
+checks, hold at every corner of every mode included (setup +15.3 ps, hold
++2.2 ps at FF). ``slack`` failed only because the pending hold row of layout
+1.1b had nothing left under it, and the row is removed; ``rebuilt`` and
+``record`` stay open, since the hand-off views and ``runs/signoff.csv`` are
+still release 1.0's::
+
+    fail pending/hold/*/FF: nothing fails under the pending row flexe_deskew:slack:hold/*/FF: remove the row
+    SIGNOFF FAIL flexe_deskew (not signed off): 27 passed; failed: slack; open: rebuilt, record
+
+Its power on the workload is 101.93 mW (clock network 16.30, registers
+21.15, logic 12.71, SRAMs 51.77 mW), 10.8% under release 1.0's 114.24 mW,
+with 12,563.5 um2 of cells, 81,813 placed cells and an IR drop of 1.05%.
+
+Not yet run on layout 1.1c: the project's checks other than the clock
+check, the hand-off views, the two results on its routed netlist, and
+``make signoff`` from a clean clone.
