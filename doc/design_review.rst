@@ -314,9 +314,13 @@ Layout
        same layout (3.99 ps and 8.87 ps at SS), so a clean rebuild of the views
        differed from the committed ones and a chip timed with them would read a
        delay that no path has.
-     - ``flow/views.tcl`` removes the pin's arcs, and the integration notes give the
-       forwarded clock's delay from the routed database.
-     - ``signoff`` rebuilt in the clean-clone run (``runs/clean_signoff.rst``)
+     - Release 1.0's views had the pin's arcs removed. From release 1.1,
+       ``flow/views.tcl`` reads ``clk_ptx`` as a plain output of clk_tod while it
+       writes the views, so the pin has one combinational arc from clk_tod, the same
+       in every session.
+     - ``signoff`` rebuilt in the clean-clone run of release 1.0
+       (``runs/clean_signoff.rst``) and on release 1.1's views (13 of 13, arc
+       included); ``make clock-insertion`` fails on a view without the arc
 
 Clock gating (release 1.1)
 --------------------------

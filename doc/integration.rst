@@ -20,12 +20,11 @@ Liberty view, an SDF file and the SDC of every mode and corner under
 
 .. note::
 
-   Every figure on this page that comes from a layout names it. Most are
-   from layout 2c of the run record *Closure, second round* (flow 19587b3,
-   RTL 41fb73e), which sign-off passed in every mode and corner. The peer
-   link table still comes from the previous layout (flow f083408/e0e4ab9),
-   whose port budgets were the same. Take every timing figure from the views
-   of the layout that you integrate.
+   Every figure on this page that comes from a layout names it. They are
+   from layout 1.1c of the run record *Release 1.1 layout* (flow ef93a04,
+   RTL ace9c0b), the layout of release 1.1, unless a figure names release
+   1.0's layout 2c of the run record *Closure, second round*. Take every
+   timing figure from the views of the layout that you integrate.
 
 Clocks and modes
 ----------------
@@ -99,10 +98,9 @@ The PLLs must deliver a 50% duty cycle at the block's pins. In mode A each
 phase of PLL A is 444.4 ps and no pulse at the clock mux output may be
 shorter than 0.44 ns. The mux is allowed 2 ps of difference between its rise
 and fall delays, so any duty-cycle error at the pin must fit in the rest of
-the 4.4 ps. On layout 2c (run record *Closure, second round*) the mux takes
-0.71 ps at worst, and the steady high phase is 443.68 ps with a perfect PLL,
-so a duty-cycle error of up to about 3.7 ps at the pin still keeps every
-pulse above the floor.
+the 4.4 ps. On layout 1.1c the mux takes 0.39 ps at worst, and the shortest
+steady high phase is 444.08 ps with a perfect PLL, so a duty-cycle error of
+up to about 4 ps at the pin still keeps every pulse above the floor.
 
 Mode switch
 -----------
@@ -267,9 +265,10 @@ from the pin to its synchronizers, with no hold check. ``test_mode`` is a
 static pin, 1 only in scan test. In shift, ``scan_enable`` is bounded in the
 same way as those inputs (see `Scan`_).
 
-On layout 2c every port path met its budget in sign-off, and every clk_core
-port register was within 11.5 ps of the mean arrival at SS, against the
-44.4 ps (5% of the period) that sign-off allows in mode_a.
+On layout 1.1c every port path met its budget in sign-off, and every
+clk_core port register was within 23.6 ps of the mean arrival at SS, against
+the 44.4 ps (5% of the period) that sign-off allows in mode_a (layout 2c:
+11.5 ps).
 
 Peer link
 ---------
@@ -284,29 +283,29 @@ therefore fit in what the transmitter leaves of the window.
 
 .. Begin of the peer link table that scripts/clock_insertion.tcl writes
 
-.. list-table:: Peer link timing at the block's pins, layout 2c of runs/closure_round2.rst, flow 19587b3, worse of mode_a and mode_b
+.. list-table:: Peer link timing at the block's pins, layout 1.1c of runs/release_1_1.rst, flow ef93a04, worse of mode_a and mode_b
    :header-rows: 1
 
    * - Figure
      - Value (ps)
      - From
    * - earliest data change after the ``clk_ptx`` edge
-     - 87.5
+     - 89.3
      - output hold slack at FF
    * - latest data change after the ``clk_ptx`` edge
-     - 394.1
-     - 1,280 ps less the output setup slack of 885.9 ps at SS
+     - 382.9
+     - 1,280 ps less the output setup slack of 897.1 ps at SS
    * - data may lag the forwarded clock by up to
-     - 885.9
+     - 897.1
      - the same setup slack
    * - data may lead the forwarded clock by up to
-     - 87.5
+     - 89.3
      - the same hold slack
    * - receiver setup slack beyond the window
-     - 1639.0
+     - 1618.5
      - input setup slack at SS
    * - receiver hold slack beyond the window
-     - 17.4
+     - 19.7
      - input hold slack at FF
 
 .. End of the peer link table that scripts/clock_insertion.tcl writes
@@ -372,10 +371,12 @@ Clock insertion delay
 You balance the chip's clocks against the block's trees. The clk_core tree
 starts at ``clk_pll_a``, ``clk_pll_b`` or ``clk_scan`` and passes both muxes
 and a hand-built trunk to 14 region taps. Its targets are at most 350 ps of
-insertion and 80 ps of skew at SS in mode_a and mode_b. On layout 2c the
-project's clock check read 316.0 ps of insertion in mode_a and 320.4 ps in
-mode_b, and 61.0 ps of skew, which spans the SRAM clock pins that are
-scheduled about 40 ps early.
+insertion and 80 ps of skew at SS in mode_a and mode_b. On layout 1.1c the
+project's clock check read 328.6 ps of insertion in mode_a and 332.6 ps in
+mode_b, and 68.7 ps of skew, which spans the SRAM clock pins that are
+scheduled about 35 ps early. In release 1.1 some flip-flops sit below a
+clock gate in place of a leaf buffer, at the same depth of the tree, so the
+tables hold them like any other flip-flop.
 
 ``make clock-insertion LAYOUT="..."`` writes the tables below from the views
 in ``build/flexe_deskew/views`` and from ``final.odb`` with ``final.spef``,
@@ -403,7 +404,7 @@ SRAM clock pins
 
 .. Begin of the insertion tables that scripts/clock_insertion.tcl writes
 
-.. list-table:: clk_core insertion delay, rising edge, layout 2c of runs/closure_round2.rst, flow 19587b3
+.. list-table:: clk_core insertion delay, rising edge, layout 1.1c of runs/release_1_1.rst, flow ef93a04
    :header-rows: 1
 
    * - Mode (clock port)
@@ -415,48 +416,48 @@ SRAM clock pins
      - SRAM clock pins (ps)
    * - ``mode_a`` (``clk_pll_a``)
      - SS
-     - 211.3 to 289.5
-     - 200.8 to 303.9
-     - 288.4
-     - 261.9
-     - 200.8 to 251.1
+     - 219.5 to 303.6
+     - 208.5 to 318.8
+     - 289.5
+     - 263.3
+     - 208.5 to 267.6
    * - ``mode_a`` (``clk_pll_a``)
      - FF
-     - 136.5 to 195.1
-     - 129.7 to 204.8
-     - 188.2
-     - 172.6
-     - 129.7 to 162.8
+     - 143.6 to 203.9
+     - 136.5 to 214.1
+     - 191.0
+     - 175.4
+     - 136.5 to 169.8
    * - ``mode_b`` (``clk_pll_b``)
      - SS
-     - 211.7 to 291.9
-     - 201.1 to 306.4
-     - 291.0
-     - 263.4
-     - 201.1 to 253.6
+     - 220.1 to 306.0
+     - 209.1 to 321.3
+     - 292.1
+     - 264.9
+     - 209.1 to 270.2
    * - ``mode_b`` (``clk_pll_b``)
      - FF
-     - 136.0 to 195.8
-     - 129.2 to 205.5
-     - 188.9
-     - 172.7
-     - 129.2 to 163.5
+     - 143.2 to 204.6
+     - 136.1 to 214.8
+     - 191.7
+     - 175.5
+     - 136.1 to 170.5
    * - ``shift`` (``clk_scan``)
      - SS
-     - 182.4 to 257.5
-     - 173.3 to 270.4
-     - 254.9
-     - 231.5
-     - 173.3 to 217.6
+     - 198.4 to 279.8
+     - 188.4 to 293.8
+     - 264.6
+     - 240.9
+     - 188.4 to 242.7
    * - ``shift`` (``clk_scan``)
      - FF
-     - 120.8 to 179.6
-     - 114.8 to 188.5
-     - 171.9
-     - 157.1
-     - 114.8 to 146.5
+     - 131.0 to 191.3
+     - 124.5 to 200.9
+     - 177.7
+     - 162.8
+     - 124.5 to 156.6
 
-.. list-table:: Insertion delay of the other clocks, rising edge, mode_a, layout 2c of runs/closure_round2.rst, flow 19587b3
+.. list-table:: Insertion delay of the other clocks, rising edge, mode_a, layout 1.1c of runs/release_1_1.rst, flow ef93a04
    :header-rows: 1
 
    * - Clock port
@@ -466,43 +467,43 @@ SRAM clock pins
      - Budget reference (ps)
    * - ``clk_tod``
      - SS
-     - 112.7 to 149.7
-     - 107.1 to 157.2
-     - 126.9
+     - 113.5 to 142.2
+     - 107.8 to 149.3
+     - 127.0
    * - ``clk_tod``
      - FF
-     - 77.7 to 116.0
-     - 73.9 to 121.8
-     - 92.1
+     - 79.0 to 100.3
+     - 75.1 to 105.3
+     - 87.8
    * - ``clk_prx``
      - SS
-     - 60.0 to 73.9
-     - 57.0 to 77.6
-     - 66.9
+     - 58.9 to 89.7
+     - 55.9 to 94.2
+     - 79.7
    * - ``clk_prx``
      - FF
-     - 40.7 to 52.6
-     - 38.7 to 55.3
-     - 46.7
+     - 39.7 to 62.3
+     - 37.7 to 65.4
+     - 54.7
    * - ``pclk``
      - SS
-     - 85.4 to 101.6
-     - 81.1 to 106.6
-     - 94.8
+     - 82.2 to 113.8
+     - 78.1 to 119.5
+     - 97.9
    * - ``pclk``
      - FF
-     - 60.0 to 72.8
-     - 57.0 to 76.5
-     - 66.9
+     - 58.4 to 80.1
+     - 55.5 to 84.1
+     - 68.6
    * - ``clk_ptx`` (output, from ``clk_tod``)
      - SS
-     - no arc
-     - 109.0 to 122.8 at the port driver
+     - 116.8 rising, 130.0 falling, with 4 fF
+     - 109.3 to 123.0 at the port driver
      -
    * - ``clk_ptx`` (output, from ``clk_tod``)
      - FF
-     - no arc
-     - 65.4 to 73.7 at the port driver
+     - 71.5 rising, 76.1 falling, with 4 fF
+     - 66.6 to 75.0 at the port driver
      -
 
 .. End of the insertion tables that scripts/clock_insertion.tcl writes
@@ -524,27 +525,27 @@ time the peer link's transmit side against it. The arc is the same in every
 mode. Like the other output arcs, it holds the late delay without derates, as
 a table over the load on the pin:
 
-.. list-table:: ``clk_tod`` to ``clk_ptx`` in the views written from layout 2c, with 4 fF on the pin
+.. list-table:: ``clk_tod`` to ``clk_ptx`` in the views of layout 1.1c in ``handoff/``, with 4 fF on the pin
    :header-rows: 1
 
    * - Corner
      - Rising (ps)
      - Falling (ps)
    * - SS
-     - 131.8
-     - 142.1
+     - 116.8
+     - 130.0
    * - FF
-     - 76.9
-     - 80.6
+     - 71.5
+     - 76.1
 
 ``flow/views.tcl`` writes the views with ``clk_ptx`` read as a plain output
 of clk_tod. With the generated clock of the constraints on that port, the
 timer relates the pin's arcs to ``clk_ptx`` itself, and their values changed
-from one session to the next. The views of release 1.0 in ``handoff/`` were
-written before this change, with those arcs removed, so they give ``clk_ptx``
-no arc, and the insertion table above comes from them. Write the views again
-with ``make views`` to get the arc. `Peer link`_ gives the data window that
-sign-off checks at the pins.
+from one session to the next. The views of release 1.0 were written before
+this change, with those arcs removed, so they give ``clk_ptx`` no arc. The
+views of release 1.1 in ``handoff/`` carry the arc, and the insertion table
+above reads it at the 4 fF of the constraints. `Peer link`_ gives the data
+window that sign-off checks at the pins.
 
 The views of release 1.0 also counted the 4 fF output load of the
 constraints once in every output arc, 12.3 to 15.2 ps at SS and 6.0 to 6.9
@@ -562,16 +563,17 @@ paths inside the block to read up to 6 ps worse in flat timing than in the
 block timed alone. The block must therefore leave 6 ps of hold slack on every
 path between its registers.
 
-Layout 2c does not leave it on four paths. Sign-off read 4.39 ps of hold
-slack at FF in every mode. The flow repairs hold to 10 ps before routing, and
-15 ps more on the input ports, and routing used up most of that margin on
-these paths. ``make clock-insertion`` also counts the paths under
+Layout 1.1c does not leave it on 18 paths at FF. Sign-off read 2.2 ps of
+hold slack at FF in every mode (release 1.0's layout 2c: 4.39 ps on four
+scan paths). The flow repairs hold to 10 ps after the tree and 12 ps on the
+global routes, and 15 ps more on the input ports, and routing used up most
+of that margin on these paths. ``make clock-insertion`` also counts the paths under
 6 ps of hold slack in every mode and corner, timed on ``final.spef``, which
 is not sign-off's own extraction:
 
 .. Begin of the hold table that scripts/clock_insertion.tcl writes
 
-.. list-table:: Hold endpoints under 6 ps of slack, layout 2c of runs/closure_round2.rst, flow 19587b3
+.. list-table:: Hold endpoints under 6 ps of slack, layout 1.1c of runs/release_1_1.rst, flow ef93a04
    :header-rows: 1
 
    * - Mode and corner
@@ -580,41 +582,44 @@ is not sign-off's own extraction:
      - Of them between registers
      - Worst between registers (ps)
    * - ``mode_a`` SS
-     - 25.94
+     - 22.05
      - 0
      - 0
      - none
    * - ``mode_a`` FF
-     - 4.39
-     - 4
-     - 4
-     - 4.39
+     - 2.25
+     - 18
+     - 18
+     - 2.25
    * - ``mode_b`` SS
-     - 24.93
+     - 20.10
      - 0
      - 0
      - none
    * - ``mode_b`` FF
-     - 4.39
-     - 4
-     - 4
-     - 4.39
+     - 2.25
+     - 18
+     - 18
+     - 2.25
    * - ``shift`` SS
-     - 25.94
+     - 23.59
      - 0
      - 0
      - none
    * - ``shift`` FF
-     - 4.39
-     - 4
-     - 4
-     - 4.39
+     - 2.25
+     - 18
+     - 18
+     - 2.25
 
 .. End of the hold table that scripts/clock_insertion.tcl writes
 
-On layout 2c the four paths are scan paths into ``SI`` pins, the worst at
-4.39 ps as in sign-off, and they matter in scan shift only. No port path is
-under the margin.
+On layout 1.1c, 11 of the 18 paths are scan paths into ``SI`` pins, the
+worst at 2.25 ps as in sign-off, and they matter in scan shift only. Seven
+are functional paths: three from PHY 1's ingress port register to its first
+stage (``u_lane1.u_ingress.port_block[112]`` to ``[114]``, 3.40 to 5.90 ps),
+and four into the address and write-data pins of the payload SRAMs of PHYs
+2 and 3 (5.35 to 5.83 ps). No port path is under the margin.
 
 Until a layout leaves the margin, flat timing can show hold misses on these
 paths. If you time the chip with the Liberty views instead, note that they
@@ -628,9 +633,9 @@ Supplies and IR drop
 --------------------
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
-north-south M7 straps across the whole core, 24 for each net, 0.544 um wide
-and 10.8 um apart, with the VSS straps 0.672 um west of the VDD straps
-(layout 2c). The grid below uses M1 and M2 rails and M5 and M6 straps,
+north-south M7 straps across the whole core, 23 for each net on layout
+1.1c (24 on release 1.0's wider layout 2c), 0.544 um wide and 10.8 um
+apart, with the VSS straps 0.672 um west of the VDD straps. The grid below uses M1 and M2 rails and M5 and M6 straps,
 with a grid over each SRAM that joins its M4 pins and extra M5 pairs in the
 pin channels. Signal and supply routing stay on M1 to M7, so only M8 and M9
 are free for the chip above the block.
@@ -639,14 +644,15 @@ The static IR drop inside the block is limited to 2% of the supply on each
 rail. It is computed with every M7 strap held at the supply along its whole
 length, at the power of the sustained workload at TT, counting 5 mW for each
 payload SRAM and 1.5 mW for each control SRAM (the specification's figures,
-so the result is an estimate). On layout 2c it was 0.85% (5.98 mV) on VDD
-and 0.87% (6.07 mV) on VSS at 114.24 mW, worst at PHY 2's control SRAM. The run record *Static IR drop in the pin channels* shows how the pin
+so the result is an estimate). On layout 1.1c it was 1.02% (7.12 mV) on VDD
+and 1.05% (7.33 mV) on VSS at 101.93 mW, worst in PHY 1's ingress stages
+(layout 2c: 0.85% and 0.87%). The run record *Static IR drop in the pin channels* shows how the pin
 channels are fed.
 
 The block is held to 2% alone, and the chip's own drop down to the M7 straps
 adds to it, so the chip's limit must be shared between your grid and the
-block. With a chip limit of 2% per rail, layout 2c's 0.87% leaves 1.13% for
-your grid. Land it on every M7 strap, along its length, so that the
+block. With a chip limit of 2% per rail, layout 1.1c's 1.05% leaves 0.95%
+for your grid. Land it on every M7 strap, along its length, so that the
 straps stay close to the ideal supply that the block's figure assumes.
 
 Scan
@@ -672,7 +678,7 @@ Outside scan test every ``scan_out`` reads 0. Every scan flip-flop passes its
 scan input to ``QN`` inverted, so a chain of odd length inverts the pattern.
 ``scan.def`` gives the order of every chain.
 
-.. list-table:: Scan chains, layout 2c (the same as the previous layout's)
+.. list-table:: Scan chains, layout 1.1c
    :header-rows: 1
 
    * - Chains
@@ -682,8 +688,8 @@ scan input to ``QN`` inverted, so a chain of odd length inverts the pattern.
    * - 0 to 15
      - clk_core
      - ``clk_scan``
-     - 946 each, except 941 in chain 4, 951 in chain 5 and 947 in chains 3, 6,
-       9, 12 and 15
+     - 931 each, except 930 in chains 0 and 8, 929 in chain 4 and 933 in
+       chain 5
    * - 16
      - clk_tod
      - ``clk_tod``
@@ -695,7 +701,7 @@ scan input to ``QN`` inverted, so a chain of odd length inverts the pattern.
    * - 18
      - pclk
      - ``pclk``
-     - 568
+     - 570
 
 Edge pin order
 --------------
@@ -704,7 +710,7 @@ Edge pin order
 ``flow/pins.tcl`` spreads them evenly along the edge, 3 um in from each
 corner. Place the neighbours' pins in the same order.
 
-.. list-table:: Edge pins, layout 2c (the same as the previous layout's)
+.. list-table:: Edge pins, layout 1.1c
    :header-rows: 1
 
    * - Edge
@@ -715,23 +721,23 @@ corner. Place the neighbours' pins in the same order.
    * - west
      - M4
      - 536
-     - 0.339 um
+     - 0.331 um
      - north to south: ``ing0_block[131:0]``, ``ing0_valid[1:0]``, then PHYs 1 to 3
    * - east
      - M4
      - 536
-     - 0.339 um
+     - 0.331 um
      - north to south: ``egr0_block[131:0]``, ``egr0_valid[1:0]``, then PHYs 1 to 3
    * - north
      - M5
      - 117
-     - 2.180 um
+     - 2.125 um
      - west to east: ``tod_count[47:0]``, ``clk_tod``, ``prx_data[31:0]``,
        ``prx_valid``, ``clk_prx``, ``ptx_data[31:0]``, ``ptx_valid``, ``clk_ptx``
    * - south
      - M5
      - 138
-     - 1.848 um
+     - 1.802 um
      - west to east: ``pclk``, ``presetn``, ``paddr[11:0]``, ``psel``, ``penable``,
        ``pwrite``, ``pwdata[31:0]``, ``pstrb[3:0]``, ``pprot[2:0]``,
        ``prdata[31:21]``, then ``clk_pll_a``, ``clk_pll_b``, ``clk_scan``, then
@@ -739,13 +745,13 @@ corner. Place the neighbours' pins in the same order.
        ``rst_tod_n``, ``rst_prx_n``, ``rate_sel``, ``test_mode``,
        ``scan_enable``, ``scan_in[18:0]``, ``scan_out[18:0]``
 
-The die is 261.036 x 187.65 um on layout 2c (release 1.0). Release 1.1 sets
-the outline again from its own synthesis, at the same 53% and 1.4:1 with the
-same pin order on each edge: its die is 254.61 x 183.33 um on layout 1.1b,
-and every pin moves with the edges. The three core clock
-pins sit at x = 127.7, 129.6 and 131.4 um on the south edge, beside the clock
-muxes, which are the root of the clk_core tree, so route the PLL clocks to
-that point.
+Release 1.1 sets the outline again from its own synthesis, at the same 53%
+and 1.4:1 with the same pin order on each edge. Its die is 254.61 x 183.33
+um (release 1.0: 261.036 x 187.65 um), and every pin moves with the edges.
+``handoff/flexe_deskew_pins.txt`` gives each pin's place. The three core
+clock pins sit at x = 124.6, 126.4 and 128.2 um on the south edge, beside
+the clock muxes, which are the root of the clk_core tree, so route the PLL
+clocks to that point.
 
 Not yet measured
 ----------------
@@ -756,5 +762,5 @@ Not yet measured
   clk_tod skew between the chips and the clock insertion is taken from the
   crossing bounds, not measured on a layout.
 - The views and the insertion tables have no TT corner.
-- The clock mux pulse at the new layout, and every figure above for that
-  layout, wait for ``make handoff`` and ``make clock-insertion`` on it.
+- Hold inside the block is under the 6 ps flat-timing margin on 18 paths at
+  FF (see `Hold in flat timing`_).

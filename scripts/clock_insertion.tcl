@@ -8,6 +8,8 @@ set database $build_dir/final.odb
 set parasitics $build_dir/final.spef
 set clock_ports {mode_a clk_pll_a mode_b clk_pll_b shift clk_scan}
 set corners {slow fast}
+# The load that constraints/environment.sdc puts on every output (fF)
+set output_load 4.0
 
 # Count hold paths under the margin that flat timing at the chip can take
 # from paths inside a block in this kit
@@ -86,8 +88,8 @@ if {[info exists ::env(INSERTION_MODE)]} {
   }
 
   # Read the forwarded clock at the driver of its port
-  # The views give clk_ptx no arc from clk_tod, so this is the only figure
-  # of the forwarded clock's delay.
+  # The views give clk_ptx one arc from clk_tod, over the load on the pin;
+  # this is the delay to the driver of its port, inside the block.
   set port_net [[[ord::get_db_block] findBTerm clk_ptx] getNet]
   set forward [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == output"]
   puts [format "RESULT %s %s forward %.1f %.1f" $mode $corner [rise_arrival $forward clk_tod min] \
@@ -186,6 +188,49 @@ proc view_arcs {file port} {
   return $arcs
 }
 
+# Read the forwarded clock's arc from clk_tod in a Liberty view
+# The arc is a table over the load on clk_ptx; returns its rising and falling
+# delays at the load that the constraints put on every output.
+proc view_forward_arc {file load} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"clk_ptx\")" $text]
+  set next [string first "pin(" $text [expr {$start + 1}]]
+  if {$start < 0 || $next < 0} {
+    fail "$file has no pin clk_ptx"
+  }
+  set pin_text [string range $text $start $next]
+  if {![regexp {related_pin\s*:\s*"clk_tod";\s*timing_sense\s*:\s*positive_unate;\s*timing_type\s*:\s*combinational;} \
+      $pin_text]} {
+    fail "$file: clk_ptx has no positive-unate combinational arc from clk_tod"
+  }
+  set delays {}
+  foreach edge {cell_rise cell_fall} {
+    set pattern [string map [list EDGE $edge] {EDGE\(\w+\)\s*\{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\)}]
+    if {![regexp $pattern $pin_text -> index values]} {
+      fail "$file: no $edge table on clk_ptx"
+    }
+    set index [split [string map {" " ""} $index] ,]
+    set values [split [string map {" " ""} $values] ,]
+    set found ""
+    for {set point 0} {$point < [llength $index] - 1} {incr point} {
+      set low [lindex $index $point]
+      set high [lindex $index $point+1]
+      if {$load >= $low && $load <= $high} {
+        set fraction [expr {($load - $low) / ($high - $low)}]
+        set found [expr {[lindex $values $point] + $fraction * ([lindex $values $point+1] - [lindex $values $point])}]
+        break
+      }
+    }
+    if {$found eq ""} {
+      fail "$file: the load $load fF lies outside the clk_ptx table"
+    }
+    lappend delays $found
+  }
+  return $delays
+}
+
 # Check the inputs before the sessions
 if {![info exists ::env(LAYOUT)] || $::env(LAYOUT) eq ""} {
   fail "LAYOUT is not set; name the layout and the flow commit that built it"
@@ -238,6 +283,7 @@ foreach {mode port} $clock_ports {
     foreach clock {clk_tod clk_prx pclk} {
       dict set found view_$clock [view_arcs $view $clock]
     }
+    dict set found view_forward [view_forward_arc $view $output_load]
     lappend rows [list $mode $port $corner $found $arcs]
   }
 }
@@ -366,7 +412,8 @@ foreach row $rows {
   if {$mode eq "mode_a"} {
     lassign [dict get $found forward] early late
     lappend insertion "   * - ``clk_ptx`` (output, from ``clk_tod``)" "     - [dict get {slow SS fast FF} $corner]" \
-      "     - no arc" [format "     - %.1f to %.1f at the port driver" $early $late] "     -"
+      [format "     - %.1f rising, %.1f falling, with %.0f fF" {*}[dict get $found view_forward] $output_load] \
+      [format "     - %.1f to %.1f at the port driver" $early $late] "     -"
   }
 }
 
