@@ -42,7 +42,11 @@ else
     echo "mode_switch on a netlist${CORNER:+, $CORNER corner}"
     sha256sum "$NETLIST" "$SDF"
   } > "$SUMMARY"
-  python3 tests/mode_switch/cell_models.py "$BUILD/cells.v" || exit 1
+  # Clock gates pass their edge a few zero-delay steps after a leaf buffer
+  # outside the annotated cone, so the scan flip-flops get 20 ps to Q there.
+  # Every flip-flop and latch starts at 1, since with an unknown start the
+  # released words stayed unknown.
+  python3 tests/mode_switch/cell_models.py --flop-delay 0.02 --start 1 "$BUILD/cells.v" || exit 1
 
   # Annotate only the fan-in cone of the mux output unless FULL_SDF is 1.
   # Icarus takes far too long over the whole file, and the cone's delays

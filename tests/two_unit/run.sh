@@ -90,7 +90,11 @@ elif [ "$SIMULATOR" = icarus ]; then
     exit 1
   fi
   { echo '`timescale 1ns/1ps'; cat "$BUILD/rtl_body.v"; } > "$BUILD/rtl.v"
-  python3 tests/mode_switch/cell_models.py "$BUILD/cells.v" || exit 1
+  # Start the routed unit's flip-flops and latches at 1, as in the mode
+  # switch test, since an unknown start outlives the resets there
+  start=x
+  [ -n "$NETLIST" ] && start=1
+  python3 tests/mode_switch/cell_models.py --start $start "$BUILD/cells.v" || exit 1
 
   echo "two_unit: building with Icarus in $BUILD${NETLIST:+, unit $ROUTED_UNIT from $NETLIST with delays from $SDF}"
   if ! iverilog -g2012 -gspecify -ginterconnect -o "$BUILD/two_unit.vvp" -s two_unit_tb -I "$BUILD" \
