@@ -177,6 +177,15 @@ Runs
      - 0
      - 0 (router)
      - 
+   * - release 1.1 layout 1.1c, views (209a7b3), full ``signoff run --record``: SIGNOFF PASS
+     - :doc:`release_1_1`
+     - GDS, hand-off views, full sign-off
+     - +15.3 (sign-off)
+     - 0
+     - +2.2 (FF, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 12,563.5
 
 Empty cells were not measured at that stage: there is no global route, so no
 overflow, and no detailed route, so no DRC count.

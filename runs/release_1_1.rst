@@ -470,6 +470,46 @@ Its power on the workload is 101.93 mW (clock network 16.30, registers
 21.15, logic 12.71, SRAMs 51.77 mW), 10.8% under release 1.0's 114.24 mW,
 with 12,563.5 um2 of cells, 81,813 placed cells and an IR drop of 1.05%.
 
-Not yet run on layout 1.1c: the project's checks other than the clock
-check, the hand-off views, the two results on its routed netlist, and
-``make signoff`` from a clean clone.
+Hand-off and recorded run of layout 1.1c
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` on the same build folder (29 minutes) wrote the final
+reports, the GDS, the routed picture and the views without rebuilding a
+stage, and ``make handoff-views`` copied the 13 text views into
+``handoff/``. The Liberty views now give ``clk_ptx`` one combinational arc
+from clk_tod, 116.8 ps rising at SS and 71.5 ps at FF with the 4 fF of the
+constraints, the same in every mode. ``make clock-insertion`` read the views
+and the database and rewrote the integration notes' tables: flip-flop mean
+289.5 ps in mode_a at SS, and 18 hold endpoints under the 6 ps flat-timing
+margin at FF, 11 of them scan paths (worst 2.25 ps), three from PHY 1's
+ingress port register to its first stage and four into payload SRAM pins.
+
+With the views committed, a full ``signoff run --record`` (``-j 12``, 43
+minutes) gave SIGNOFF PASS and wrote ``runs/signoff.csv``::
+
+    PASS  rebuilt      13 of 13 items passed, 3 s
+    PASS  slack        75 of 75 items passed, 1496 s
+    PASS  clocks       42 of 42 items passed, 2368 s
+    PASS  ir           2 of 2 items passed, 1710 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_egress_gbps=412.43 synth_cells=69667 die_area_um2=46678 core_area_um2=44804
+      cell_area_um2=12563 wire_length_um=6.3187e+05 power_mw=101.93 period_ns=0.8888
+      setup_slack_ns=0.015256 hold_slack_ns=0.002246 ...
+    SIGNOFF PASS flexe_deskew: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The project's checks on the same database (``make checks``, 29 minutes) all
+passed::
+
+    CHECK clock_skew 68.7 80.0 PASS
+    CHECK clock_insertion 332.6 350.0 PASS
+    CHECK gray_skew 130.9 888.8 PASS
+    CHECK slvt_share 7.7 32.0 PASS
+    CHECK clock_mux_mismatch 0.39 2.0 PASS
+    CHECK clock_mux_pulse 444.08 440.0 PASS
+    CHECK ingress_latency_rtl 3 equal PASS
+    CHECK ingress_stages 3 equal PASS
+    CHECK reset_unknowns 0 0 PASS
+    CHECK scan_shift 19 19 PASS
+
+The insertion is 328.6 ps in mode_a and 332.6 ps in mode_b. The Gray bus
+skew fell from 168.0 ps on layout 1.1b to 130.9 ps.
