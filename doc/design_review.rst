@@ -54,7 +54,8 @@ First review
      - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``; Gray bits
        bounded at 0.5 ns and placed as a group; spread measured with clock arrivals.
      - ``signoff run --early`` on every mode's SDC in CI, passed; Gray bus skew script on
-       the routed layout, not yet run
+       the routed layout, passed (154.1 ps on release 1.0's layout 2c, 130.9 ps on
+       release 1.1's layout 1.1c)
    * - DR-5
      - high
      - Two payload SRAMs stacked need 180 um of height, more than the core has.
@@ -131,7 +132,9 @@ Second review
        change before the forwarded ``clk_ptx`` edge, outside the receiver's window.
      - ``ptx_data`` and ``ptx_valid`` are timed against the ``clk_ptx`` output as a
        generated clock, to change 0 to 1.28 ns after its edge at the pins.
-     - ``signoff run --early`` (port budgets), passed; routed hold, not yet run
+     - ``signoff run --early`` (port budgets), passed; routed hold at the ``ptx_*``
+       pins in ``signoff`` slack, passed on both releases (data changes 89.3 ps after
+       the ``clk_ptx`` edge at FF on layout 1.1c, integration notes)
    * - DR-13
      - high
      - A position that gets no epoch in one unit (peer-link reset, failed CRC) has no
@@ -366,5 +369,5 @@ The gating plan was reviewed in the same way before its RTL was written.
      - The outline is set again from release 1.1's own synthesis at 53% and 1.4:1,
        with the same pin order on each edge. The die-area goal still bounds it.
      - the project's floorplan check in CI (250.3 x 179.0 um core at 53%) and
-       ``signoff`` goals on layout 1.1b, 46,677.7 um2 of die against 49,400 um2
-       (``runs/release_1_1.rst``)
+       ``signoff`` goals on layouts 1.1b and 1.1c, 46,677.7 um2 of die against
+       49,400 um2 (``runs/release_1_1.rst``)
