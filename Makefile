@@ -338,6 +338,20 @@ clock-insertion:
 	mkdir -p $(LOG_DIR)
 	LAYOUT="$(LAYOUT)" CHECK_THREADS=2 openroad -no_init -no_splash -exit -threads 2 scripts/clock_insertion.tcl 2>&1 | tee $(LOG_DIR)/clock_insertion.log
 
+# Power estimate of the synthesized and placed netlists on the workload's activity
+# POWER_BUILD may name another build folder, for example a copy of an older
+# release's synth.v and place.odb.
+POWER_STAGES ?= synth place
+POWER_BUILD ?= $(BUILD_DIR)
+.PHONY: power-estimate power-estimate-selftest
+power-estimate:
+	for stage in $(POWER_STAGES); do \
+	  POWER_STAGE=$$stage POWER_BUILD=$(POWER_BUILD) POWER_THREADS=4 python3 scripts/power_estimate.py || exit 1; \
+	done
+
+power-estimate-selftest:
+	POWER_BUILD=$(POWER_BUILD) bash tests/power_estimate/bad_activity.sh
+
 # Full sign-off: the layout from this checkout, the command, then the own checks
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 signoff: handoff
