@@ -19,7 +19,6 @@ BENCH_FILES = [
     "tb/flexe_deskew_tb.sv",
 ]
 DUT_SCOPE = ["power_activity_tb", "bench", "dut"]
-SIM_PREFIX = "simnet_"
 
 
 def fail(message):
@@ -28,25 +27,6 @@ def fail(message):
 
 def netlist_key(netlist):
     return f"{os.path.abspath(netlist)} {os.path.getsize(netlist)} {int(os.path.getmtime(netlist))}"
-
-
-def rename_nets(netlist, work):
-    """Copy the netlist with the synthesis tool's nets renamed for tracing.
-
-    Verilator does not trace names that begin with an underscore, and its
-    option that does also traces the bench's own temporaries. Each net _N_ is
-    therefore simulated as SIM_PREFIX + N_ and read back under its own name.
-    """
-    with open(netlist) as source:
-        text = source.read()
-    if re.search(r"\b" + SIM_PREFIX + r"\d+_\b", text):
-        fail(f"{netlist} already holds names that begin with {SIM_PREFIX}")
-    renamed, count = re.subn(r"(?<![\w$\\])_(\d+_)(?![\w$])", SIM_PREFIX + r"\1", text)
-    simulated = os.path.join(work, "simulated.v")
-    with open(simulated, "w") as out:
-        out.write(renamed)
-    print(f"{NAME}: {count} uses of the synthesis tool's nets renamed in {simulated}", flush=True)
-    return simulated
 
 
 def build_bench(netlist, work, threads):
@@ -58,22 +38,20 @@ def build_bench(netlist, work, threads):
         print(f"{NAME}: reusing the bench built on {netlist}", flush=True)
         return binary
     models = netlist_sim.cell_models(NAME, work)
-    simulated = rename_nets(netlist, work)
 
-    # Trace the netlist alone. With the bench's variables traced as well,
-    # Verilator stops with an internal error on the bench's fork blocks.
-    bench = [os.path.join(ROOT, name) for name in BENCH_FILES]
-    config = os.path.join(work, "trace.vlt")
-    with open(config, "w") as out:
-        out.write("`verilator_config\n")
-        for path in bench:
-            out.write(f'tracing_off -file "{path}"\n')
+    # Trace the nets of the netlist's top and the pins of every cell scope that
+    # Verilator keeps. Names that begin with an underscore, most of the
+    # synthesis tool's nets, are left out: traced under other names they make
+    # Verilator stop with an internal error on the bench's fork blocks, and
+    # crash with its localize step off. The timer propagates their activity
+    # from the traced nets and register pins.
     command = [
         "verilator", "--binary", "--timing", "--trace-saif", "--trace-depth", str(len(DUT_SCOPE)),
         "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
         "-Wno-TIMESCALEMOD", "--top-module", DUT_SCOPE[0], "-Mdir", os.path.join(work, "obj"),
         "-o", "activity_sim", "--build-jobs", str(threads), "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1",
-        config, *models, simulated, *bench, os.path.join(netlist_sim.SCRIPTS, "power_activity_tb.sv"),
+        *models, netlist, *[os.path.join(ROOT, name) for name in BENCH_FILES],
+        os.path.join(netlist_sim.SCRIPTS, "power_activity_tb.sv"),
     ]
     start = time.time()
     netlist_sim.run(NAME, command, os.path.join(work, "build.log"), 3600)
@@ -134,8 +112,6 @@ def saif_activity(saif):
             if not entry:
                 continue
             name = entry.group(1).replace("\\", "")
-            if name.startswith(SIM_PREFIX):
-                name = "_" + name[len(SIM_PREFIX):]
             toggles = int(entry.group(4))
             high = int(entry.group(3))
             if scopes[:-1] == DUT_SCOPE:

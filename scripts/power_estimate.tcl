@@ -1,6 +1,6 @@
 # Power estimate before the clock tree
 
-set check_limits {power_activity 5.0 power_clock_activity 1.0 power_gate_activity 2.0}
+set check_limits {power_activity 1.0 power_clock_activity 1.0 power_gate_activity 2.0}
 set ::env(CHECK_WORK) [file join $::env(POWER_OUT) work]
 source [file join [file dirname [info script]] check_session.tcl]
 set stage [require_env power_estimate POWER_STAGE]
@@ -127,34 +127,41 @@ proc gate_net {gate pin_name} {
 
 set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
 
-# Give a gate clone the activity of the gate that it was cloned from
-# Clones share the enable net and clock of their original gate, so their
-# outputs toggle exactly as the original's, whose net the simulation saw.
-set gated_by_enable {}
-foreach gate $gates {
-  set enable [gate_net $gate ENA]
-  set output [gate_net $gate GCLK]
-  if {$enable ne "" && $output ne "" && [dict exists $simulated [get_full_name $output]]} {
-    dict set gated_by_enable [get_full_name $enable] [dict get $simulated [get_full_name $output]]
+# Carry the simulated activity across buffers
+# Placement buffers high-fanout nets, so a net that the simulation saw may
+# now sit behind a buffer, and an enable that fed one gate may feed its
+# clones through a buffer tree. A buffer's input and output toggle alike.
+set buffers {}
+foreach cell [get_cells -quiet -filter "ref_name =~ BUF*" *] {
+  set input [get_nets -quiet -of_objects [get_pins -quiet [get_full_name $cell]/A]]
+  set output [get_nets -quiet -of_objects [get_pins -quiet [get_full_name $cell]/Y]]
+  if {[llength $input] == 1 && [llength $output] == 1} {
+    lappend buffers [get_full_name $input] $input [get_full_name $output] $output
   }
 }
-set clones 0
-foreach gate $gates {
-  set enable [gate_net $gate ENA]
-  set output [gate_net $gate GCLK]
-  if {$enable eq "" || $output eq "" || [dict exists $simulated [get_full_name $output]]} {
-    continue
+set carried 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach {input_name input output_name output} $buffers {
+    if {[dict exists $simulated $input_name] && ![dict exists $simulated $output_name]} {
+      set from $input_name
+      set to $output
+    } elseif {[dict exists $simulated $output_name] && ![dict exists $simulated $input_name]} {
+      set from $output_name
+      set to $input
+    } else {
+      continue
+    }
+    lassign [dict get $simulated $from] per_second duty
+    dict set simulated [get_full_name $to] [list $per_second $duty]
+    set_power_activity -pins [get_pins -quiet -of_objects $to] -density [expr {$per_second * $unit_seconds}] \
+      -duty $duty
+    incr carried
+    set changed 1
   }
-  if {![dict exists $gated_by_enable [get_full_name $enable]]} {
-    continue
-  }
-  lassign [dict get $gated_by_enable [get_full_name $enable]] per_second duty
-  dict set simulated [get_full_name $output] [list $per_second $duty]
-  set_power_activity -pins [get_pins -quiet -of_objects $output] -density [expr {$per_second * $unit_seconds}] \
-    -duty $duty
-  incr clones
 }
-puts "power_estimate: [llength $gates] clock gates, $clones of them clones given their original's output activity"
+puts "power_estimate: activity carried across buffers to $carried more nets"
 
 # Check the clock mux output against the clock's own rate
 # The simulated rate must be 2 / period of clk_core, so a wrong window or
@@ -260,6 +267,8 @@ set cells 0
 set flops 0
 set clock_cells 0
 set physical 0
+set register_outputs 0
+set register_outputs_unsimulated 0
 set pins_counted 0
 set pins_unannotated 0
 set pins_propagated 0
@@ -296,6 +305,17 @@ foreach inst [get_cells *] {
       incr clock_cells
     }
   }
+  if {$group eq "registers"} {
+    foreach pin $outputs {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] == 1} {
+        incr register_outputs
+        if {![dict exists $simulated [get_full_name $net]]} {
+          incr register_outputs_unsimulated
+        }
+      }
+    }
+  }
   lassign [sta::instance_power $inst [sta::cmd_scene]] internal switching leakage total
   foreach part {internal switching leakage total} {
     set power($group,$part) [expr {$power($group,$part) + [set $part]}]
@@ -316,9 +336,12 @@ foreach inst [get_cells *] {
     }
   }
 }
-if {$cells == 0 || $pins_counted == 0} {
-  estimate_fail "no standard cells found"
+if {$cells == 0 || $pins_counted == 0 || $register_outputs == 0} {
+  estimate_fail "no standard cells or flip-flops found"
 }
+set register_share [expr {100.0 * $register_outputs_unsimulated / $register_outputs}]
+puts [format "power_estimate: %d of %d flip-flop outputs (%.2f%%) without simulated activity" \
+  $register_outputs_unsimulated $register_outputs $register_share]
 
 # Report the nets left unannotated
 set unannotated_share [expr {100.0 * $pins_unannotated / $pins_counted}]
@@ -377,6 +400,7 @@ lappend lines [format "total_mw %.2f" $total]
 lappend lines [format "clk_core_mux_output_per_second %.4g" $mux_timer]
 lappend lines [format "clock_activity_error_pct %.3f" $clock_error]
 lappend lines [format "gate_activity_error_pct %.3f" $gate_error]
+lappend lines [format "unsimulated_register_outputs_pct %.2f" $register_share]
 lappend lines [format "propagated_pins_pct %.2f" $propagated_share]
 lappend lines [format "unannotated_pins_pct %.2f" $unannotated_share]
 set channel [open $summary_file w]
@@ -397,7 +421,7 @@ puts "power_estimate: summary in $summary_file"
 
 # Judge the annotation, the clock nets and the gates
 set failed 0
-foreach {check value} [list power_activity $unannotated_share power_clock_activity $clock_error \
+foreach {check value} [list power_activity $register_share power_clock_activity $clock_error \
   power_gate_activity $gate_error] {
   set limit [dict get $check_limits $check]
   set verdict [expr {$value > $limit ? "FAIL" : "PASS"}]
