@@ -143,9 +143,10 @@ def main():
         fail(f"POWER_STAGE is '{stage}', not synth or place")
     if not os.path.isdir(build):
         fail(f"build folder '{build}' is missing (set POWER_BUILD)")
-    out = os.path.join(build, "power_estimate")
-    work = os.path.join(out, "workload")
+    work = os.path.join(build, "power_estimate", "workload")
+    out = os.environ.get("POWER_OUT") or os.path.dirname(work)
     os.makedirs(work, exist_ok=True)
+    os.makedirs(out, exist_ok=True)
     start = time.time()
     environment = dict(os.environ, POWER_STAGE=stage, POWER_OUT=out)
     netlist = os.path.join(build, "synth.v")

@@ -33,7 +33,8 @@ awk '$1 == "net" { $4 = "0.5000" } $1 == "pin" { $5 = "0.5000" } { print }' "$ac
 
 failed=0
 run_estimate() {
-  env POWER_ACTIVITY="$1" POWER_BUILD="$POWER_BUILD" python3 scripts/power_estimate.py
+  local case=$work/$(basename "$1" .txt)
+  env POWER_ACTIVITY="$1" POWER_BUILD="$POWER_BUILD" POWER_OUT="$case" python3 scripts/power_estimate.py
 }
 expect_failure "$work/missing.log" "activity file .* is missing" run_estimate "$work/missing.txt" || failed=1
 expect_failure "$work/one_in_ten.log" "CHECK power_activity [1-9][0-9]" run_estimate "$work/one_in_ten.txt" || failed=1
