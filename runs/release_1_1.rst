@@ -234,23 +234,154 @@ That run was stopped before detailed routing, and the margin is now 12 ps
 Power before layout
 -------------------
 
-The plan was to estimate power at synthesis and placement from the
-workload's activity, beside release 1.0's at the same stages, before the
-layout was built. The sign-off power check needs extracted wires, so the
-estimate needed a script of its own: a gate-level run of the workload on the
-synthesized netlist in Verilator, its SAIF read into OpenSTA at TT. That
-script did not give usable figures, and it is not in the repository:
+``make power-estimate`` gives the power at synthesis and at placement on the
+workload's activity, beside release 1.0's at the same stages. It runs the
+workload bench in mode_a on the synthesized netlist under Verilator with the
+kit's cell models, and OpenROAD reads the activity at TT into the
+synthesized netlist (``POWER_STAGES=synth``) and into the placed database
+(``place``), with mode_a's constraints and ideal clocks. ``POWER_BUILD``
+names the build folder. The figures below come from flow commit 2e8204b
+(``scripts/power_estimate.py`` and ``scripts/power_estimate.tcl``), on
+release 1.0's clean-clone build (b0245ab, with the same bench) and on
+release 1.1's build of layout 1.1c. The routed columns are the sign-off
+power check's. The Verilator build takes 15 to 17 minutes and the workload
+12 to 13 minutes on one thread, once for both stages, and each stage's
+estimate about a minute.
 
-- OpenSTA's activity propagation put 3.6e7 toggles per second on the clock
-  mux output, whose simulated rate is 2.25e9, so every register and SRAM
-  clock pin came out almost idle (5.67 mW of registers on release 1.0's
-  netlist against the sign-off check's 28.27 mW).
-- Verilator leaves out the nets whose names start with an underscore, most
-  of the synthesized logic, and the timer filled in 61% of the pins.
+.. list-table::
+   :header-rows: 1
 
-No estimate at synthesis or placement was therefore recorded, for either
-release. The cell counts above stand in for it, and the power result below
-comes from the sign-off power check on the routed layouts.
+   * - Figure
+     - 1.0 synthesis
+     - 1.0 placement
+     - 1.0 routed
+     - 1.1 synthesis
+     - 1.1 placement
+     - 1.1c routed
+   * - Cells
+     - 83,148
+     - 85,059
+     - 91,102 placed
+     - 69,667
+     - 72,992
+     - 81,813 placed
+   * - Clock gates
+     - 0
+     - 0
+     - 0
+     - 80
+     - 712
+     - 712
+   * - Total
+     - 101.16 mW
+     - 109.80 mW
+     - 114.24 mW
+     - 91.21 mW
+     - 100.22 mW
+     - 101.93 mW
+   * - Clock network
+     - 4.22
+     - 4.22
+     - 19.05
+     - 2.95
+     - 4.23
+     - 16.30
+   * - Registers
+     - 26.20
+     - 28.75
+     - 28.27
+     - 18.77
+     - 21.09
+     - 21.15
+   * - Logic
+     - 19.37
+     - 25.46
+     - 15.21
+     - 18.13
+     - 23.53
+     - 12.71
+   * - SRAMs
+     - 51.37
+     - 51.37
+     - 51.71
+     - 51.37
+     - 51.37
+     - 51.77
+
+The cell counts leave out the SRAMs and, at placement, the physical cells.
+The routed counts are sign-off's placed cells. The SRAM power is their
+Liberty views' (25.37 mW) with the specification's 5 mW and 1.5 mW a macro
+added, as in sign-off.
+
+Release 1.1 draws 9.95 mW (9.8%) less than release 1.0 at synthesis and
+9.58 mW (8.7%) less at placement, against 12.31 mW (10.8%) on the routed
+layouts. Most of the saving is in the registers, whose clock pins below a
+gate toggle only in enabled cycles: 7.43 mW at synthesis, 7.66 mW at
+placement and 7.12 mW routed. At placement the registers agree with
+sign-off's within 0.5 mW in both releases (28.75 against 28.27 mW, 21.09
+against 21.15 mW). The clock network and the logic do not, for the reasons
+given below, so the totals are not a prediction of the routed power.
+
+Every clock pin carries its net's simulated rate, and the estimate checks
+it. The earlier attempt at this script read 3.6e7 toggles per second at the
+clock mux output, whose net the simulation gives 2.25e9 (``(clk_core (T0
+14986545) (T1 15011555) ... (TC 67498))`` over 29,998,100 ps). The
+activity file was right. The timer caps each pin's toggle rate at one
+transition per slew time, and before the tree clk_core is one net from the
+mux to every register and SRAM clock pin, with a computed slew of 28 to
+40 ns. The script now gives every pin of a clock net the specification's
+clock-pin slew at TT (60 ps) and the net's simulated rate, carries the
+simulated activity across the buffers that placement adds (so the 712 gate
+clones get their enable's simulated duty), and judges three checks on
+release 1.1's placed database::
+
+    power_estimate: clk_core at the mux output (clk_core): clock 2.25e+09, simulated 2.25e+09, timer 2.25e+09 per second
+    power_estimate: SRAM clock pin u_lane0.u_buffer.u_control.u_macro/clk: timer 2.25e+09 per second
+    power_estimate: 15290 pins on 509 clock nets, worst 0.011% off the simulated rate (u_apb_regs.u_snapshot.gen_dst_data_gate.u_dst_data_gate.u_icg_31/CLK at 2e+08 against 2e+08 simulated)
+    power_estimate: gated clocks at 0.0000 to 0.3445 of their clock's rate (median 0.3396), worst 0.055% of the clock's rate off the enable's duty (u_apb_regs.u_snapshot.gen_held_gate.u_held_gate.u_icg_41: enable duty 0.0300, output 0.0295 of its clock)
+    CHECK power_activity 0.000 1.0 PASS
+    CHECK power_clock_activity 0.011 1.0 PASS
+    CHECK power_gate_activity 0.055 2.0 PASS
+
+``power_activity`` is the share of flip-flop outputs without simulated
+activity, ``power_clock_activity`` the worst clock pin against its net's
+simulated rate (and the mux output against clk_core's period), and
+``power_gate_activity`` the worst gate output against its clock's rate times
+its enable's duty. A gate's output follows its enable from the simulation
+itself: PHY 3's write word gate has an enable duty of 0.3445, and its output
+makes 7.75e8 transitions per second, 0.3445 of clk_core's rate.
+``tests/power_estimate/bad_activity.sh`` (``make power-estimate-selftest``)
+shows each check failing on release 1.1's netlist: a missing activity file,
+one net in ten (89.9% of the flip-flop outputs unsimulated), every rate
+halved (clock pins 100% off) and every duty set to 0.5 (gates 50% of their
+clock off their enable).
+
+The estimate leaves out the following, so it reads low on the clock network
+and high on the logic:
+
+- No clock tree. The clock network is the mux and, in release 1.1, the
+  gates, each driving its clock pins directly at an ideal 60 ps, without the
+  tree's buffers and wires. The clock nets carry pin loads only at both
+  stages (release 1.0's clock network is 4.22 mW at both), and sign-off's
+  routed clock network is about four times larger.
+- Every clock pin sees the specification's 60 ps slew limit rather than the
+  tree's own slew. With no slew given, release 1.0's registers come to
+  25.04 mW at synthesis instead of 26.20 mW.
+- No hold buffers, which the flow adds after the tree. Signal wires are the
+  placement's estimate at placement and absent at synthesis.
+- The synthesis tool's unnamed nets are not simulated. Verilator does not
+  trace names that begin with an underscore, and three ways of tracing them
+  failed (renamed nets: an internal error in Verilator on the bench's fork
+  blocks, and a crash with its localize step off; tracing off for the
+  bench's files or scope: the same error, or no netlist traced). Every
+  flip-flop output, named net and cell pin that Verilator keeps is
+  simulated, and the timer propagates the rest through the logic, treating
+  each gate's inputs as independent. At synthesis on release 1.1 the logic
+  cells whose outputs are propagated (35,588 of 53,095) take 15.97 of the
+  18.13 mW of logic, 3.6 times the power per cell of those with simulated
+  outputs, so the logic figure is most likely too high. About half of the
+  cell pins are propagated (57% and 52% at synthesis, 49% and 43% at
+  placement, for releases 1.0 and 1.1).
 
 Sign-off's power figure of release 1.0, 114.24 mW, holds 51.71 mW of SRAM
 power: the macros' Liberty views give 25.71 mW for the eight SRAMs, and the
