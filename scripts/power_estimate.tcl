@@ -119,12 +119,7 @@ close $channel
 puts "power_estimate: $entries nets and cell pins in the activity, $entries_missing of them not in the netlist,\
   [dict size $simulated] nets annotated"
 
-# Find each clock gate's pins and nets
-proc gate_net {gate pin_name} {
-  set pin [get_pins -quiet [get_full_name $gate]/$pin_name]
-  return [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
-}
-
+# Find the clock gates
 set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
 
 # Carry the simulated activity across buffers
@@ -360,7 +355,7 @@ puts [format "power_estimate: %d cell pins (%.2f%%) on %d nets not reached by th
 # Count the gates' fanouts on their output nets
 set fanouts {}
 foreach gate $gates {
-  set net [gate_net $gate GCLK]
+  set net [get_nets -quiet -of_objects [get_pins -quiet [get_full_name $gate]/GCLK]]
   lappend fanouts [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}]
 }
 if {[llength $fanouts]} {
