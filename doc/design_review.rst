@@ -355,7 +355,7 @@ The gating plan was reviewed in the same way before its RTL was written.
        is data-only and a one-bit valid flag, cleared in the source's reset, decides
        whether the destination takes it.
      - ``make held-reset`` (RTL, modes A and B) and ``make held-reset-netlist``
-       (synthesized netlist, mode A): each reset alone for 160 ns in every cycle
+       (synthesized and routed netlists, mode A): each reset alone for 160 ns in every cycle
        of the local timestamp, epoch and snapshot transfers, every word taken
        equal to the word held. ``make held-reset-release-1.0`` shows release 1.0
        failing every source case (``tests/held_reset/README.rst``). The valid flag
