@@ -186,6 +186,15 @@ Runs
      - 0
      - 0 (router and deck)
      - 12,563.5
+   * - release 1.1, clean-clone ``make signoff`` and ``--release`` at 209a7b3: SIGNOFF PASS
+     - :doc:`clean_signoff`
+     - every stage from an empty folder, full sign-off, release bars
+     - +15.3 (sign-off)
+     - 0
+     - +2.2 (FF, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 12,563.5
 
 Empty cells were not measured at that stage: there is no global route, so no
 overflow, and no detailed route, so no DRC count.

@@ -219,3 +219,109 @@ the locked limits beside it and ``make signoff`` at ``THREADS=8``. It exited
 every project check passing, at the figures above (setup +20.3 ps, hold
 +4.39 ps, skew 61.0 ps, insertion 320.4 ps, IR 0.85% and 0.87%, die
 48,983 um2, 412.43 Gb/s). Its logs are not in the repository.
+
+Release 1.1, commit 209a7b3
+---------------------------
+
+Release 1.1 was signed off the same way, in one run: a fresh clone of
+209a7b3 beside the locked limits, its ``build`` a link to an empty folder
+under ``/var/cache``, and ``make signoff`` at the default ``THREADS=8``,
+started at 21:44 on 2026-12-26. The commit holds release 1.1's hand-off
+views and the figures of the recorded run on layout 1.1c
+(``runs/release_1_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Figures from its log
+   * - synthesis, floorplan, power grid
+     - 0:03
+     - 69,667 cells after synthesis
+   * - global placement, scan, detailed placement
+     - 0:09
+     - 16,457 flip-flops on 19 chains, 712 gate clones
+   * - clock tree, repair after the tree
+     - 0:22
+     - 712 clock gates taken off 7,812 flip-flops, 6,000 hold buffers
+   * - global route (mode_a and shift sessions)
+     - 0:37
+     - 1,297 and 176 hold buffers
+   * - detailed route
+     - 1:01
+     - 0 violations
+   * - ECO, clock mux balance, finish, GDS
+     - 1:22
+     - no threshold-voltage swap
+   * - final reports, hand-off views
+     - 1:57
+     - 13 text views
+   * - ``signoff run`` (``-j 4``)
+     - 3:14
+     - SIGNOFF PASS, 30 checks
+   * - project checks
+     - 3:53
+     - all passing
+
+Every database from synthesis to ``final.odb``, the netlist ``final.v``,
+``final.def``, the Liberty views and the SDF files came out byte for byte
+equal to the build of layout 1.1c, from which the committed views and
+``runs/signoff.csv`` were written. ``final.gds`` differs only in the date
+fields of its library and cell headers (175 records). Sign-off passed every
+check, the committed views and the recorded figures included:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      13 of 13 items passed, 4 s
+   PASS  bench        20 of 20 items passed, 1469 s
+   PASS  slack        75 of 75 items passed, 1507 s
+   PASS  ir           2 of 2 items passed, 2650 s
+   PASS  clocks       42 of 42 items passed, 3348 s
+   PASS  gatesim      24 of 24 items passed, 4282 s
+   PASS  drc          3 of 3 items passed, 4446 s
+   PASS  mutants      2 of 2 items passed, 4647 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_egress_gbps=412.43 synth_cells=69667 die_area_um2=46678 core_area_um2=44804
+     cell_area_um2=12563 wire_length_um=6.3187e+05 power_mw=101.93 period_ns=0.8888
+     setup_slack_ns=0.015256 hold_slack_ns=0.002246 ...
+   SIGNOFF PASS flexe_deskew: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The project's checks that ``make signoff`` runs next all passed, and the
+command exited 0 after 3 h 53 min::
+
+    CHECK clock_skew 68.7 80.0 PASS
+    CHECK clock_insertion 332.6 350.0 PASS
+    CHECK gray_skew 130.9 888.8 PASS
+    CHECK slvt_share 7.7 32.0 PASS
+    CHECK clock_mux_mismatch 0.39 2.0 PASS
+    CHECK clock_mux_pulse 444.08 440.0 PASS
+    CHECK ingress_latency_rtl 3 equal PASS
+    CHECK ingress_stages 3 equal PASS
+    CHECK reset_unknowns 0 0 PASS
+    CHECK scan_shift 19 19 PASS
+
+While those checks ran, ``signoff run signoff/flexe_deskew.toml --release
+-j 6`` ran in the same clone on the same build (54 min). It applies the
+release bars, under which nothing may stand open:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      13 of 13 items passed, 4 s
+   PASS  bench        20 of 20 items passed, 206 s
+   PASS  slack        75 of 75 items passed, 1189 s
+   PASS  gatesim      24 of 24 items passed, 3050 s
+   PASS  clocks       42 of 42 items passed, 3210 s
+   PASS  mutants      2 of 2 items passed, 3256 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS flexe_deskew: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``signoff/pending`` held only the project's own rows for the three mutant
+survivors. Release 1.1 is commit 209a7b3. The commits after it change test
+scripts, documents and run records only: the netlist runs of the mode
+switch and two-unit tests start every flip-flop at 1 from f18c901 on, and
+``make power-estimate`` came in at 29f39c7. None of them is an input of a
+flow stage or of sign-off. The logs of these runs are not in the
+repository.

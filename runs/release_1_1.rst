@@ -644,3 +644,13 @@ passed::
 
 The insertion is 328.6 ps in mode_a and 332.6 ps in mode_b. The Gray bus
 skew fell from 168.0 ps on layout 1.1b to 130.9 ps.
+
+Release
+~~~~~~~
+
+A literal ``make signoff`` from a fresh clone of 209a7b3 into an empty
+folder rebuilt layout 1.1c byte for byte (the GDS up to its date fields)
+and gave SIGNOFF PASS with 30
+checks and every project check passing, and ``signoff run --release`` there
+passed 30 checks (``runs/clean_signoff.rst``). Release 1.1 is commit
+209a7b3.
