@@ -24,16 +24,16 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_tod] -
 set_false_path -hold -from [get_clocks clk_tod] -to [get_clocks clk_prx]
 
 # Configuration from the APB registers
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks {clk_core clk_tod}]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks {clk_core clk_tod}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 
 # Status and counter snapshots into the APB registers
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks {clk_core clk_tod}] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks {clk_core clk_tod}] -to [get_clocks pclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 
-# Bound each Gray bit of the time of day to half a core period
+# Bound each Gray bit of the time of day to 500 ps
 # All 48 bits are sampled by separate synchronizers, and their skew with
 # clock arrivals must stay under one core period so that a decoded value
-# is never more than one tick off. The tighter bound leaves room for the
-# clock skew between the two ends.
+# is never more than one tick off. The bound is 56% of a mode A core
+# period, which leaves room for the clock skew between the two ends.
 set_max_delay 500.0 -ignore_clock_latency -from [get_clocks clk_tod] -to [get_pins {u_tod_sync.u_gray_sync.meta*/D}]

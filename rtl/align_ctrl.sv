@@ -25,6 +25,7 @@ module align_ctrl #(
   input  logic [3:0]       overflow,
   input  logic [3:0]       underrun,
   input  logic [3:0]       marker_error,
+  input  logic [3:0]       anchored,
   output logic             write_slot,
   output logic [1:0]       release_count,
   output logic             release_oh,
@@ -107,8 +108,10 @@ module align_ctrl #(
   logic [1:0]        source_q;
   logic [1:0]        compared_source;
   logic [47:0]       release_target;
-  logic              high_greater;
+  logic [23:0]       high_difference;
+  logic              high_ahead;
   logic              high_equal;
+  logic              high_half;
   logic              low_reached;
   logic              reached;
   logic              overhead_release;
@@ -369,7 +372,13 @@ module align_ctrl #(
   end
 
   // Compare the time of day with the target in two stages
-  // A comparison counts only when its target has not changed since.
+  // A comparison counts only when its target has not changed since. The
+  // target is reached when the time of day minus the target, modulo 2^48, is
+  // not negative, so releases go on through the wrap of the board count. The
+  // high half is split into its sign, zero and half-range cases so that the
+  // low half's borrow is applied after the registers.
+  assign high_difference = tod[47:24] - release_target[47:24];
+
   always_ff @(posedge clk) begin
     if (!rst_n || !tod_valid) begin
       source_q <= '0;
@@ -385,13 +394,14 @@ module align_ctrl #(
     end else begin
       release_target <= standin_target;
     end
-    high_greater <= tod[47:24] > release_target[47:24];
+    high_ahead <= !high_difference[23];
     high_equal <= tod[47:24] == release_target[47:24];
+    high_half <= (tod[47:24] ^ release_target[47:24]) == 24'h800000;
     low_reached <= tod[23:0] >= release_target[23:0];
   end
 
   assign reached = (source != 2'd0) && (source == source_q) && (source_q == compared_source)
-                   && (high_greater || (high_equal && low_reached));
+                   && (low_reached ? high_ahead : ((high_ahead && !high_equal) || high_half));
 
   // Decide the release
   assign base_step = first ? BASE_STEP_FIRST : BASE_STEP_STEADY;
@@ -514,10 +524,11 @@ module align_ctrl #(
         end
       end else if (reached) begin
         // Start on the armed position, or give it up when the unit cannot align
+        // or a lane has lost the position's anchor
         armed <= 1'b0;
         missing <= 1'b0;
         expect_valid <= 1'b0;
-        if (!stop) begin
+        if (!stop && (&anchored)) begin
           aligned <= 1'b1;
           aligned_rise <= 1'b1;
           release_count <= 2'd1;
@@ -580,7 +591,7 @@ module align_ctrl #(
   // A release that starts the alignment always has an epoch.
   logic previous_epoch_clk;
 
-  assign overhead_release = reached && !stop && (!aligned || at_overhead);
+  assign overhead_release = reached && !stop && (aligned ? at_overhead : (&anchored));
 
   clock_gate u_previous_epoch_gate (
     .clk(clk),

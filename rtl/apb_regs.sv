@@ -31,7 +31,8 @@ module apb_regs (
   input  logic [3:0]      lock,
   input  logic [47:0]     epoch,
   input  logic [3:0][10:0] fill_level,
-  input  logic [3:0]      crc_error,
+  input  logic [3:0][1:0] crc_errors,
+  input  logic [3:0]      inject_pending,
   input  logic [3:0]      corrected,
   input  logic [3:0]      uncorrectable,
   input  logic [3:0]      overflow,
@@ -91,9 +92,14 @@ module apb_regs (
   logic                      configured;
   logic                      realign_seen;
   logic                      arm_seen;
+  logic [2:0]                arm_travel;
+  logic                      lanes_pending;
+  logic                      arm_done;
   logic [14:0][15:0]         counter;
   logic [14:0][3:0]          increment;
   logic [3:0][10:0]          fill_peak;
+  logic [3:0][10:0]          fill_peak_now;
+  logic [3:0]                crc_error;
   logic [23:0]               events_now;
   logic [23:0]               events_held;
   logic                      snapshot_busy;
@@ -292,6 +298,23 @@ module apb_regs (
     end
   end
 
+  // Report an arm as done once every lane of its mask has applied it
+  // The arm reaches the lanes two cycles after inject_arm, through the
+  // controller's register, and the lanes' pending flags are registered here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arm_travel <= '0;
+      lanes_pending <= 1'b0;
+      arm_done <= 1'b0;
+    end else begin
+      arm_travel <= {arm_travel[1:0], inject_arm};
+      lanes_pending <= |inject_pending;
+      if (!inject_arm && (arm_travel == 3'd0) && !lanes_pending) begin
+        arm_done <= arm_seen;
+      end
+    end
+  end
+
   assign enable = config_word[30];
   assign release_delay = config_word[29:20];
   assign lead = config_word[19:14];
@@ -305,7 +328,7 @@ module apb_regs (
     increment[1] = {3'd0, position_missed};
     increment[2] = peer_errors;
     for (int n = 0; n < 4; n++) begin
-      increment[3+n] = {3'd0, crc_error[n]};
+      increment[3+n] = {2'd0, crc_errors[n]};
       increment[7+n] = {3'd0, corrected[n]};
       increment[11+n] = {3'd0, uncorrectable[n]};
     end
@@ -337,19 +360,29 @@ module apb_regs (
     assign counter[n] = count;
   end
 
+  // Track the largest level including the present one
+  // The snapshot takes the same value, so it never shows a level above it.
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      fill_peak_now[n] = (fill_level[n] > fill_peak[n]) ? fill_level[n] : fill_peak[n];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_peak <= '0;
     end else begin
-      for (int n = 0; n < 4; n++) begin
-        if (fill_level[n] > fill_peak[n]) begin
-          fill_peak[n] <= fill_level[n];
-        end
-      end
+      fill_peak <= fill_peak_now;
     end
   end
 
   // Hold events until a snapshot takes them
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      crc_error[n] = crc_errors[n] != 2'd0;
+    end
+  end
+
   assign events_now = {aligned_fall, aligned_rise, position_missed, tod_jump,
                        underrun, overflow, crc_error, uncorrectable, corrected};
   assign snapshot_load = !snapshot_busy;
@@ -372,7 +405,7 @@ module apb_regs (
     .src_clk(clk),
     .src_rst_n(rst_n),
     .src_load(snapshot_load),
-    .src_data({arm_seen, events_held, epoch, lock, rate, tod_valid, aligned, fill_peak, fill_level, counter}),
+    .src_data({arm_done, events_held, epoch, lock, rate, tod_valid, aligned, fill_peak_now, fill_level, counter}),
     .src_busy(snapshot_busy),
     .dst_clk(pclk),
     .dst_rst_n(apb_rst_n),

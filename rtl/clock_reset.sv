@@ -53,7 +53,9 @@ module clock_reset (
 
   // Clear only the side that rate_sel does not select. The selected side
   // keeps clocking the core through its reset, and a stopped outgoing PLL
-  // can no longer hold the mux.
+  // can no longer hold the mux. The clear also sets that side's two
+  // synchronizers to read "disable", so a PLL that restarts after the clear
+  // finds its side off instead of the values from before it stopped.
   assign clear_a_n = rst_core_n | ~rate_sel;
   assign clear_b_n = rst_core_n | rate_sel;
 
@@ -63,14 +65,14 @@ module clock_reset (
     .CLK(pll_a_n),
     .D(rate_sel),
     .RESETN(1'b1),
-    .SETN(1'b1),
+    .SETN(clear_a_n),
     .QN(rate_a_meta_n)
   );
 
   DFFASRHQNx1_ASAP7_75t_R u_rate_a_sync (
     .CLK(pll_a_n),
     .D(rate_a_meta_n),
-    .RESETN(1'b1),
+    .RESETN(clear_a_n),
     .SETN(1'b1),
     .QN(rate_a)
   );
@@ -80,14 +82,14 @@ module clock_reset (
     .CLK(pll_a_n),
     .D(enable_b),
     .RESETN(1'b1),
-    .SETN(1'b1),
+    .SETN(clear_a_n),
     .QN(other_a_meta_n)
   );
 
   DFFASRHQNx1_ASAP7_75t_R u_other_a_sync (
     .CLK(pll_a_n),
     .D(other_a_meta_n),
-    .RESETN(1'b1),
+    .RESETN(clear_a_n),
     .SETN(1'b1),
     .QN(enable_b_at_a)
   );
@@ -108,7 +110,7 @@ module clock_reset (
   DFFASRHQNx1_ASAP7_75t_R u_rate_b_meta (
     .CLK(pll_b_n),
     .D(rate_sel),
-    .RESETN(1'b1),
+    .RESETN(clear_b_n),
     .SETN(1'b1),
     .QN(rate_b_meta_n)
   );
@@ -117,7 +119,7 @@ module clock_reset (
     .CLK(pll_b_n),
     .D(rate_b_meta_n),
     .RESETN(1'b1),
-    .SETN(1'b1),
+    .SETN(clear_b_n),
     .QN(rate_b)
   );
 
@@ -126,14 +128,14 @@ module clock_reset (
     .CLK(pll_b_n),
     .D(enable_a),
     .RESETN(1'b1),
-    .SETN(1'b1),
+    .SETN(clear_b_n),
     .QN(other_b_meta_n)
   );
 
   DFFASRHQNx1_ASAP7_75t_R u_other_b_sync (
     .CLK(pll_b_n),
     .D(other_b_meta_n),
-    .RESETN(1'b1),
+    .RESETN(clear_b_n),
     .SETN(1'b1),
     .QN(enable_a_at_b)
   );

@@ -38,7 +38,7 @@ module epoch_exchange (
   logic        candidate_valid;
   logic        candidate_none;
   logic [47:0] candidate_latest;
-  logic [48:0] difference;
+  logic [47:0] difference;
   logic        near;
   logic        local_later;
   logic [47:0] candidate_target;
@@ -63,11 +63,12 @@ module epoch_exchange (
   assign candidate_none = sister_arrives ? rx_none : sister_none;
   assign candidate_latest = sister_arrives ? rx_timestamp : sister_latest;
 
-  // Compare the two timestamps
-  // Pairs must be less than 2,048 ticks apart.
-  assign difference = {1'b0, local_latest} - {1'b0, candidate_latest};
-  assign near = (difference[48:11] == '0) || ((difference[48:11] == '1) && (difference[10:0] != '0));
-  assign local_later = !difference[48];
+  // Compare the two timestamps modulo 2^48
+  // Pairs must be less than 2,048 ticks apart. The difference is read as
+  // signed, so a pair on either side of the time-of-day wrap still compares.
+  assign difference = local_latest - candidate_latest;
+  assign near = (difference[47:11] == '0) || ((difference[47:11] == '1) && (difference[10:0] != '0));
+  assign local_later = !difference[47];
   assign candidate_target = candidate_latest + {{37{delay_less_two[10]}}, delay_less_two};
 
   // An epoch stays in the two records until the crossing takes it

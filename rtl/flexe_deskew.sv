@@ -75,7 +75,9 @@ module flexe_deskew #(
   logic [3:0]        oh_seen;
   logic [3:0]        oh_crc_ok;
   logic [3:0][47:0]  oh_timestamp;
-  logic [3:0]        crc_error;
+  logic [3:0][1:0]   crc_errors;
+  logic [3:0]        anchored;
+  logic [3:0]        inject_pending;
   logic [3:0]        lock;
   logic [3:0][15:0]  written;
   logic [3:0][10:0]  fill_level;
@@ -173,10 +175,11 @@ module flexe_deskew #(
     .oh_seen(oh_seen[0]),
     .oh_crc_ok(oh_crc_ok[0]),
     .oh_timestamp(oh_timestamp[0]),
-    .crc_error(crc_error[0]),
+    .crc_errors(crc_errors[0]),
     .lock(lock[0]),
     .written(written[0]),
     .fill_level(fill_level[0]),
+    .anchored(anchored[0]),
     .overflow(overflow[0]),
     .underrun(underrun[0]),
     .marker_error(marker_error[0]),
@@ -187,7 +190,8 @@ module flexe_deskew #(
     .flush(flush),
     .inject(inject[0]),
     .inject_double(inject_double),
-    .inject_position(inject_position)
+    .inject_position(inject_position),
+    .inject_pending(inject_pending[0])
   );
 
   // PHY lane 1
@@ -209,10 +213,11 @@ module flexe_deskew #(
     .oh_seen(oh_seen[1]),
     .oh_crc_ok(oh_crc_ok[1]),
     .oh_timestamp(oh_timestamp[1]),
-    .crc_error(crc_error[1]),
+    .crc_errors(crc_errors[1]),
     .lock(lock[1]),
     .written(written[1]),
     .fill_level(fill_level[1]),
+    .anchored(anchored[1]),
     .overflow(overflow[1]),
     .underrun(underrun[1]),
     .marker_error(marker_error[1]),
@@ -223,7 +228,8 @@ module flexe_deskew #(
     .flush(flush),
     .inject(inject[1]),
     .inject_double(inject_double),
-    .inject_position(inject_position)
+    .inject_position(inject_position),
+    .inject_pending(inject_pending[1])
   );
 
   // PHY lane 2
@@ -245,10 +251,11 @@ module flexe_deskew #(
     .oh_seen(oh_seen[2]),
     .oh_crc_ok(oh_crc_ok[2]),
     .oh_timestamp(oh_timestamp[2]),
-    .crc_error(crc_error[2]),
+    .crc_errors(crc_errors[2]),
     .lock(lock[2]),
     .written(written[2]),
     .fill_level(fill_level[2]),
+    .anchored(anchored[2]),
     .overflow(overflow[2]),
     .underrun(underrun[2]),
     .marker_error(marker_error[2]),
@@ -259,7 +266,8 @@ module flexe_deskew #(
     .flush(flush),
     .inject(inject[2]),
     .inject_double(inject_double),
-    .inject_position(inject_position)
+    .inject_position(inject_position),
+    .inject_pending(inject_pending[2])
   );
 
   // PHY lane 3
@@ -281,10 +289,11 @@ module flexe_deskew #(
     .oh_seen(oh_seen[3]),
     .oh_crc_ok(oh_crc_ok[3]),
     .oh_timestamp(oh_timestamp[3]),
-    .crc_error(crc_error[3]),
+    .crc_errors(crc_errors[3]),
     .lock(lock[3]),
     .written(written[3]),
     .fill_level(fill_level[3]),
+    .anchored(anchored[3]),
     .overflow(overflow[3]),
     .underrun(underrun[3]),
     .marker_error(marker_error[3]),
@@ -295,7 +304,8 @@ module flexe_deskew #(
     .flush(flush),
     .inject(inject[3]),
     .inject_double(inject_double),
-    .inject_position(inject_position)
+    .inject_position(inject_position),
+    .inject_pending(inject_pending[3])
   );
 
   // Time of day
@@ -335,6 +345,7 @@ module flexe_deskew #(
     .overflow(overflow),
     .underrun(underrun),
     .marker_error(marker_error),
+    .anchored(anchored),
     .write_slot(write_slot),
     .release_count(release_count),
     .release_oh(release_oh),
@@ -417,7 +428,8 @@ module flexe_deskew #(
     .lock(lock),
     .epoch(epoch),
     .fill_level(fill_level),
-    .crc_error(crc_error),
+    .crc_errors(crc_errors),
+    .inject_pending(inject_pending),
     .corrected(corrected),
     .uncorrectable(uncorrectable),
     .overflow(overflow),

@@ -77,7 +77,23 @@ module held_data_sync #(
     .q(acknowledge_seen)
   );
 
-  assign src_busy = request ^ acknowledge_seen;
+  // Wait while the destination is in reset when the word is repeated
+  // The acknowledge follows the request in flight during that reset and would
+  // otherwise read as taken, so the source would load again during the reset
+  // and could change the word just as the first edge after it takes the word.
+  if (REPEAT_AFTER_RESET) begin : gen_reset_wait
+    logic destination_reset_seen;
+
+    sync_cell u_destination_reset_sync (
+      .clk(src_clk),
+      .d(!dst_rst_n),
+      .q(destination_reset_seen)
+    );
+
+    assign src_busy = (request ^ acknowledge_seen) || destination_reset_seen;
+  end else begin : gen_no_reset_wait
+    assign src_busy = request ^ acknowledge_seen;
+  end
 
   sync_cell u_request_sync (
     .clk(dst_clk),
@@ -97,10 +113,10 @@ module held_data_sync #(
 
   // Return each request edge as the acknowledge
   // With REPEAT_AFTER_RESET the acknowledge is kept opposite to the request
-  // in reset, so the held word is delivered again when the reset ends and
-  // the source waits for it. Without it, words sent during the reset are
-  // acknowledged and dropped. dst_taken marks every request taken, whether
-  // its word was delivered or dropped.
+  // in reset, so the held word is delivered again when the reset ends, and
+  // the source waits while it sees the reset. Without it, words sent during
+  // the reset are acknowledged and dropped. dst_taken marks every request
+  // taken, whether its word was delivered or dropped.
   always_ff @(posedge dst_clk) begin
     if (!dst_rst_n) begin
       acknowledge <= REPEAT_AFTER_RESET ? ~request_seen : request_seen;

@@ -16,7 +16,7 @@ module ingress_port (
   output logic         oh_seen,
   output logic         oh_crc_ok,
   output logic [47:0]  oh_timestamp,
-  output logic         crc_error,
+  output logic [1:0]   crc_errors,
   output logic         lock
 );
 
@@ -96,6 +96,8 @@ module ingress_port (
   logic [14:0] spacing;
   logic [14:0] remaining_next;
   logic [1:0]  expected_next;
+  logic        mode_seen;
+  logic        rate_change;
 
   for (genvar i = 0; i < 2; i++) begin : g_check
     assign good[i] = s1_valid[i] && s1_pattern[i] && s1_match[i];
@@ -149,6 +151,15 @@ module ingress_port (
   assign count = {1'b0, s1_valid[0]} + {1'b0, s1_valid[1]};
   assign spacing = mode_b ? SPACING_B : SPACING_A;
 
+  // Start the lock anew on a rate change
+  // The expected position was counted with the old spacing, so the first
+  // overhead block of the new rate locks the lane as after a reset.
+  always_ff @(posedge clk) begin
+    mode_seen <= mode_b;
+  end
+
+  assign rate_change = mode_b != mode_seen;
+
   always_comb begin
     if (restarted) begin
       remaining_next = spacing - ((restart_index == 1'b0 && s1_valid[1]) ? 15'd2 : 15'd1);
@@ -169,16 +180,23 @@ module ingress_port (
       expected_q <= 2'b00;
       oh_seen <= 1'b0;
       oh_crc_ok <= 1'b0;
-      crc_error <= 1'b0;
+      crc_errors <= 2'd0;
     end else begin
-      locked_q <= locked_next;
-      missed_q <= missed_next;
-      lock <= locked_next && !broken;
+      if (rate_change) begin
+        locked_q <= 1'b0;
+        missed_q <= 1'b0;
+        lock <= 1'b0;
+        expected_q <= 2'b00;
+      end else begin
+        locked_q <= locked_next;
+        missed_q <= missed_next;
+        lock <= locked_next && !broken;
+        expected_q <= expected_next;
+      end
       remaining_q <= remaining_next;
-      expected_q <= expected_next;
       oh_seen <= seen;
       oh_crc_ok <= seen && seen_ok && tod_valid;
-      crc_error <= |bad_crc;
+      crc_errors <= {1'b0, bad_crc[0]} + {1'b0, bad_crc[1]};
     end
   end
 

@@ -40,6 +40,7 @@ module peer_link (
   logic [1:0]  word_type;
   logic        dropped_high;
   logic        high_stale;
+  logic        starts_pair;
   logic [1:0]  high_age;
   logic        dropped_word;
 
@@ -157,6 +158,10 @@ module peer_link (
   // instead of waiting for the silent-sister stand-in.
   assign high_stale = have_high && !word_valid && (high_age == 2'd3);
 
+  // A new 2'b01 word drops the one before it but starts a pair of its own,
+  // so the drop is only counted and the position keeps waiting for the pair.
+  assign starts_pair = word_valid && (word_type == 2'b01);
+
   always_ff @(posedge clk_tod) begin
     if (!read_rst_n || word_valid || !have_high) begin
       high_age <= '0;
@@ -173,7 +178,7 @@ module peer_link (
       rx_errors <= '0;
     end else begin
       rx_timestamp_valid <= word_valid && (word_type == 2'b10) && have_high;
-      rx_none <= (word_valid && (word_type == 2'b11)) || dropped_high;
+      rx_none <= (word_valid && (word_type == 2'b11)) || (dropped_high && !starts_pair);
       rx_errors <= {1'b0, dropped_high} + {1'b0, dropped_word};
       if (high_stale) begin
         have_high <= 1'b0;

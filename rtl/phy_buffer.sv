@@ -22,6 +22,7 @@ module phy_buffer (
   output logic         decision_straddle,
   output logic [15:0]  written,
   output logic [10:0]  fill_level,
+  output logic         anchored,
   output logic         overflow,
   output logic         underrun
 );
@@ -150,6 +151,8 @@ module phy_buffer (
   logic [10:0] oldest;
   logic        holding;
   logic        buffer_full;
+  logic [8:0]  anchor_distance;
+  logic [8:0]  distance_next;
 
   assign release_end = start + {9'd0, release_count};
   assign written_end = {write_word, 2'b00};
@@ -157,6 +160,12 @@ module phy_buffer (
   assign holding = aligned || anchor_valid;
   assign oldest = aligned ? release_pointer : anchor;
   assign buffer_full = 9'(write_word - oldest[10:2]) >= 9'd256;
+
+  // Report the anchor as held only while it survives its release
+  // A release decided now reads the anchor's word after at most one more
+  // write, so the anchor must stay below 256 words behind after that write.
+  assign anchor_distance = write_word - anchor[10:2];
+  assign distance_next = anchor_distance + {8'd0, write_now};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -171,6 +180,7 @@ module phy_buffer (
       overflow <= 1'b0;
       underrun <= 1'b0;
       checked <= 1'b0;
+      anchored <= 1'b0;
     end else begin
       if (write_now) begin
         write_word <= write_word + 9'd1;
@@ -203,6 +213,7 @@ module phy_buffer (
         end
       end
 
+      anchored <= new_anchor || (anchor_valid && (flush || !release_oh) && !distance_next[8]);
       fill_level <= holding ? written_end - oldest : 11'd0;
       overflow <= write_now && holding && buffer_full;
 

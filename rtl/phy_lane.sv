@@ -18,10 +18,11 @@ module phy_lane #(
   output logic         oh_seen,
   output logic         oh_crc_ok,
   output logic [47:0]  oh_timestamp,
-  output logic         crc_error,
+  output logic [1:0]   crc_errors,
   output logic         lock,
   output logic [15:0]  written,
   output logic [10:0]  fill_level,
+  output logic         anchored,
   output logic         overflow,
   output logic         underrun,
   output logic         marker_error,
@@ -32,7 +33,8 @@ module phy_lane #(
   input  logic         flush,
   input  logic         inject,
   input  logic         inject_double,
-  input  logic [8:0]   inject_position
+  input  logic [8:0]   inject_position,
+  output logic         inject_pending
 );
 
   // Register the core reset beside each unit
@@ -96,7 +98,7 @@ module phy_lane #(
     .oh_seen(oh_seen),
     .oh_crc_ok(oh_crc_ok),
     .oh_timestamp(oh_timestamp),
-    .crc_error(crc_error),
+    .crc_errors(crc_errors),
     .lock(lock)
   );
 
@@ -118,6 +120,7 @@ module phy_lane #(
     .inject(inject),
     .inject_double(inject_double),
     .inject_position(inject_position),
+    .inject_pending(inject_pending),
     .staging_pop(staging_pop),
     .staging_valid(staging_valid),
     .staging_word(staging_word),
@@ -169,6 +172,7 @@ module phy_lane #(
     .decision_straddle(decision_straddle),
     .written(written),
     .fill_level(fill_level),
+    .anchored(anchored),
     .overflow(overflow),
     .underrun(underrun)
   );

@@ -12,6 +12,7 @@ module write_gearbox #(
   input  logic         inject,
   input  logic         inject_double,
   input  logic [8:0]   inject_position,
+  output logic         inject_pending,
   input  logic         staging_pop,
   output logic         staging_valid,
   output logic [287:0] staging_word,
@@ -120,28 +121,39 @@ module write_gearbox #(
 
   // Hold an armed injection until the next word, with its bit position
   // decoded in three groups
+  // A new arm loads when none is held or in the cycle that applies the one
+  // held, so that it is never merged into an injection still pending.
   logic       armed;
+  logic       applied;
+  logic       arm_load;
   logic       armed_double;
   logic [7:0] low_group;
   logic [7:0] middle_group;
   logic [4:0] high_group;
 
+  assign applied = armed && word_valid;
+  assign arm_load = inject && (!armed || word_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
-    end else if (armed && word_valid) begin
-      armed <= 1'b0;
-    end else if (inject) begin
+    end else if (arm_load) begin
       armed <= 1'b1;
+    end else if (applied) begin
+      armed <= 1'b0;
     end
   end
 
+  assign inject_pending = armed;
+
   // Clear the high group with the injection, so no bit matches while disarmed
   always_ff @(posedge clk) begin
-    if (!rst_n || (armed && word_valid)) begin
+    if (!rst_n) begin
       high_group <= 5'd0;
-    end else if (inject && !armed) begin
+    end else if (arm_load) begin
       high_group <= (inject_position[8:6] > 3'd4) ? 5'd0 : 5'b1 << inject_position[8:6];
+    end else if (applied) begin
+      high_group <= 5'd0;
     end
   end
 
@@ -150,7 +162,7 @@ module write_gearbox #(
 
   clock_gate u_injection_gate (
     .clk(clk),
-    .enable(inject && !armed),
+    .enable(arm_load),
     .test_enable(scan_enable),
     .gated_clk(injection_clk)
   );
