@@ -225,14 +225,18 @@ A PHY is in lock from its first overhead block with a passing CRC, which is
 also the first position that it timestamps. It leaves lock when the block at
 the expected overhead position is not an overhead block with a passing CRC
 twice in a row. An overhead block with a passing CRC anywhere else restarts
-the lock at that block. A single block is enough because the CRC-16 and the
-fixed block type and O code make a false match rarer than one in 10^9 blocks,
-and it lets the unit align at the first overhead position after a mode
-switch, which a two-block rule would push past two overhead periods when the
-first block comes late in its period. A PHY in lock whose
-expected overhead block fails its CRC once keeps lock, counts a CRC error and
-gives no timestamp for that position, and the block at the expected position is
-still buffered as that position's overhead block.
+the lock at that block. Like a loss of lock, such a restart drops the
+alignment, and the unit aligns again at the next position. A single block is
+enough because the CRC-16 and the fixed block type and O code make a false
+match rarer than one in 10^9 blocks, and it lets the unit align at the first
+overhead position after a mode switch, which a two-block rule would push past
+two overhead periods when the first block comes late in its period. A PHY in
+lock whose expected overhead block fails its CRC once keeps lock, counts a CRC
+error and gives no timestamp for that position, and the block at the expected
+position is still buffered as that position's overhead block.
+
+A change of rate clears every PHY's lock and expected position. The first
+overhead block of the new rate locks the PHY again, as after a reset.
 
 Peer words
 ----------
@@ -262,8 +266,13 @@ between words. Each word is self-identifying:
      - 0
      - not sent
 
-A receiver takes a timestamp only from a 2'b01 word followed directly, in the
-receive order, by a 2'b10 word. Anything else is dropped and counted in
+A receiver takes a timestamp only from a 2'b01 word followed, as the next word
+in the receive order, by a 2'b10 word. The 2'b10 word pairs with the 2'b01
+word before it when at most three idle clk_tod cycles lie between them.
+Anything else is dropped and counted in ``PEER_ERRORS``. A 2'b01 word followed
+by a new 2'b01 word is dropped and counted, and the new word starts the pair.
+A pair whose timestamp is 2,048 ticks or more from the unit's own latest fails
+the 2,048-tick test and gives no epoch, and it is not counted in
 ``PEER_ERRORS``.
 
 Release and alignment at the egress
@@ -275,26 +284,32 @@ Before alignment, and while ``CONTROL.ENABLE`` is 0, every ``egrN_valid`` is
 For each overhead position the unit timestamps the overhead block of each PHY
 in clk_tod ticks, sends the latest of the four to the sister chip, and takes
 the later of its own and the sister's latest as the position's epoch ``E``.
-The overhead block of that position then leaves all four PHYs in the same core
-cycle, as block 0 of that cycle with ``egrN_valid`` = 01. The three cycles
-after it carry no block (``egrN_valid`` = 00) on any PHY, and five at the first
-alignment after a reset or a drop. That first alignment always needs an epoch,
-so a unit whose sister never answers stays unaligned. The release cycle is a fixed number
-of core cycles after the unit's core copy of the time of day first reaches
-``E + RELEASE_DELAY - 2``. Seen from the ports, the overhead block leaves
-3.5 to 4.5 clk_tod ticks after the clk_tod edge at which ``tod_count`` equals
+Times are compared modulo 2^48, so alignment goes on through the wrap of
+``tod_count`` from 2^48 - 1 to 0. The overhead block of that position then
+leaves all four PHYs in the same core cycle, as block 0 of that cycle with
+``egrN_valid`` = 01. The three cycles after it carry no block
+(``egrN_valid`` = 00) on any PHY, and five at the first alignment after a
+reset or a drop. That first alignment always needs an epoch, so a unit whose
+sister never answers stays unaligned, and it needs the position's overhead
+block still held in every PHY's buffer. The release cycle is a fixed number of
+core cycles after the unit's core copy of the time of day first reaches
+``E + RELEASE_DELAY - 2``. Seen from the ports, the overhead block leaves 3.5
+to 4.5 clk_tod ticks after the clk_tod edge at which ``tod_count`` equals
 ``E + RELEASE_DELAY - 2`` in mode A, and 6.5 to 8 ticks after it in mode B.
 The exact figure depends on the phase of clk_core and is the same in both
-units of a group. An overhead
-block whose release cycle comes before the egress has released all blocks
-ahead of it is not released, and the alignment is dropped.
+units of a group. An overhead block whose release cycle comes before the
+egress has released all blocks ahead of it is not released, and the alignment
+is dropped.
 
 Between overhead positions the PHYs leave in lockstep: in every core cycle all
 four ``egrN_valid`` are equal, and the blocks in one cycle have the same index
 (count of blocks since the PHY's overhead block) on every PHY. Each PHY's
 blocks leave in the order in which they arrived, none lost and none repeated,
 from its first released overhead block onwards. Blocks that arrived before it
-are discarded.
+are discarded. A PHY that loses blocks (``ingN_valid`` 00 while its far end
+sends) leaves its later blocks beside the other PHYs' earlier ones until its
+next overhead block arrives early in its count. That block restarts its lock
+and drops the alignment, and the unit aligns again at the following position.
 
 The pace follows the latest local PHY. After the overhead block of a position
 has left, block ``k`` of that position leaves once the latest of the four PHYs
@@ -303,12 +318,14 @@ cycle allowed by the read schedule. ``F`` is set at each release of an
 overhead block to the number of blocks that the latest PHY had received after
 its overhead block at that moment, less ``LEAD``. At the next position the
 egress therefore stops ahead of the overhead block and waits for its release.
-A position without an epoch (a ``2'b11`` word, a missing or broken peer word, a
-missing local timestamp, or a peer-link reset during the exchange) is released
-as if its epoch were the previous position's epoch plus 4,092 ticks (one
-overhead period). When nothing at all comes back for the position (a silent
-sister), the stand-in is the previous epoch plus 4,100 ticks, so that an epoch
-still on its way is never overtaken. Either way the release sets
+A position without an epoch (a ``2'b11`` word, a ``2'b01`` word without its
+``2'b10`` because a ``2'b00`` word or four idle cycles follow it, a pair that
+fails the 2,048-tick test, a missing local timestamp, or a peer-link reset
+during the exchange) is reported at once and released as if its epoch were the
+previous position's epoch plus 4,092 ticks (one overhead period). A lone
+``2'b10`` or ``2'b00`` word is only counted, and a position that gets no other
+word (a silent sister) takes the previous epoch plus 4,100 ticks, so that an
+epoch still on its way is never overtaken. Either way the release sets
 ``IRQ_STATUS.NO_EPOCH``, counts in ``MISSED_EPOCHS`` and keeps the previous
 ``F``. Both units of a group apply the same rule, so a position that neither
 unit can exchange still leaves aligned. An epoch that arrives after its
@@ -365,7 +382,8 @@ all counters, so the difference between two reads is exact.
      - 0x00000000
      - bits 3:0 PHY mask; bit 4 DOUBLE (0 flips one bit, 1 flips two); bits 16:8 bit
        position P (0 to 287) of the stored word; bit 31 ARM, write 1 to inject, reads 1
-       until the injection is done
+       until every PHY of the mask has flipped the bits in a written word (an empty
+       mask completes at once)
    * - 0x014
      - ``IRQ_STATUS``
      - W1C
@@ -411,7 +429,8 @@ all counters, so the difference between two reads is exact.
      - ``CRC_ERRORS[N]``
      - RO
      - 0
-     - blocks of PHY N with the overhead pattern and a failing CRC, in lock or not
+     - blocks of PHY N with the overhead pattern and a failing CRC, in lock or not,
+       one count per block
    * - 0x050 + 4N
      - ``CORRECTED[N]``
      - RO
@@ -427,7 +446,8 @@ all counters, so the difference between two reads is exact.
      - RO
      - 0
      - bits 10:0 blocks held in PHY N's buffer; bits 26:16 the largest level since
-       ``rst_core_n``
+       ``rst_core_n``, never below bits 10:0. After an overflow both fields can read
+       above 1,024, up to 2,047
 
 .. list-table:: IRQ_STATUS and IRQ_ENABLE bits
    :header-rows: 1
@@ -447,7 +467,8 @@ all counters, so the difference between two reads is exact.
      - an overhead CRC failed on PHY N
    * - 15:12
      - OVERFLOW
-     - PHY N's buffer overflowed
+     - PHY N's buffer overflowed or, while unaligned, the writes passed the anchor
+       of a position not yet released
    * - 19:16
      - UNDERRUN
      - PHY N had not received a block that was due to leave
@@ -514,19 +535,27 @@ pclk cycles, 50 clk_tod or clk_prx cycles and 100 core cycles in mode B.
        edge. Buffers, counters and alignment are cleared. Configuration returns from
        the APB registers within 2 us. With ``test_mode`` at 1 the ingress port
        registers follow the reset port at the first scan-clock edge and every other
-       clk_core flip-flop within two.
+       clk_core flip-flop within two. The reset sets no ``IRQ_STATUS`` bit, so an
+       alignment that it clears does not set UNALIGNED.
    * - ``rst_tod_n``
      - the time of day becomes invalid and the unit drops its alignment. The peer
        transmit side stops (``ptx_valid`` 0) and the peer receive FIFO is emptied.
-       After release the first time-of-day value is reloaded (``IRQ_STATUS.TOD_JUMP``)
-       and the unit aligns again at the next position.
+       After release the first time-of-day value is reloaded and the unit aligns
+       again at the next position. The first offset after ``rst_tod_n`` sets
+       ``IRQ_STATUS.TOD_JUMP``, except when it is the first transfer that clk_core
+       takes after its own reset.
    * - ``rst_prx_n``
-     - the peer receive FIFO is emptied and received words are ignored; the position
-       being exchanged gets no epoch. Alignment is kept.
+     - the peer receive FIFO is emptied and received words are ignored. The position
+       being exchanged, one whose local or sister timestamp has reached the clk_tod
+       side and is not yet paired (at most 1,024 ticks), gets no epoch. A reset at
+       any other time costs no epoch unless a sister word arrives during it.
+       Alignment is kept.
    * - ``presetn``
      - APB registers return to their reset values, which then reach the clk_core
-       and clk_tod domains within 2 us. Counters are not cleared. ``pready`` is 0
-       during the reset.
+       and clk_tod domains within 2 us. Counters are not cleared. In the first pclk
+       cycle after the synchronizer releases, the counter, ``STATUS``, ``EPOCH_LO``,
+       ``EPOCH_HI`` and ``FILL_LEVEL`` registers read 0, and from the next cycle
+       they read the held snapshot. ``pready`` is 0 during the reset.
 
 Clock switching
 ---------------
@@ -535,8 +564,10 @@ Clock switching
 least 4 of its cycles after the change. The mux then stops the outgoing clock
 on its low phase and starts the new one on its low phase, so no pulse at the
 mux output is shorter than the high or low phase of either PLL. The unit drops
-its alignment on a change and aligns again at the next positions. If the
-outgoing PLL stops early, low or high, a pulse of ``rst_core_n`` frees the mux
-and clk_core resumes from the selected PLL. A PLL that stopped this way must
-not restart before that pulse, because its side of the mux still holds the
-old enable and would pass the restarted clock.
+its alignment on a change and aligns again at the first overhead position of
+the new mode. If the outgoing PLL stops early, low or high, a pulse of
+``rst_core_n`` frees the mux and clk_core resumes from the selected PLL. A PLL
+that stopped this way must not restart before that pulse, because its side of
+the mux still holds the old enable and would pass the restarted clock. The
+pulse also clears that side's synchronizers, so a PLL that restarts after it
+stays off until ``rate_sel`` selects it.
