@@ -329,7 +329,7 @@ delay):
 
 Both units of a group must hold the same value, because both release at the
 shared epoch plus this delay. For the 80 ns link of the two-unit testbench
-that is 42 ticks in mode A and 45 in mode B. A larger value only holds more
+that is 42 ticks in mode A and 45 in mode B. A larger value holds more
 of the buffer, and each extra tick takes about 3.2 ns from the PHY skew that
 the unit tolerates with a 20-block alignment-marker gap at the worst phase.
 At 80 ns the mode B value of 45 also serves mode A (506.0 ns of skew in the

@@ -209,10 +209,13 @@ of the next position is released:
   decision in which the core copy is first at least
   ``Ep + 4100 + RELEASE_DELAY - 2``.
 
-The clk_tod side reports a position without an epoch as soon as it knows:
-when the local set had no timestamp, when the sister sent ``2'b11``, when a
-peer-link reset dropped the pair, or when the pair failed the 2,048-tick test.
-An epoch that comes after its position was released is dropped by its tag.
+The clk_tod side reports a position without an epoch as soon as it knows: when
+the local set had no timestamp, when the sister sent ``2'b11``, or ``2'b01``
+with ``2'b00`` or four idle cycles after it, when a peer-link reset dropped
+the pair, or when the pair failed the 2,048-tick test. A lone ``2'b10`` or
+``2'b00`` word is only counted, and a position that gets no other word takes
+the 4,100-tick stand-in. An epoch that comes after its position was released
+is dropped by its tag.
 
 The stand-in is the same in both units when both lack the epoch, because both
 released the previous position at the same epoch. One overhead period is
@@ -231,7 +234,9 @@ overflow while the egress waits for it at full skew.
 If ``r`` has not reached ``N`` when the overhead release is due, the
 alignment is dropped instead. The first alignment after reset or after a
 drop is the overhead release of a position, with every lane holding an
-anchor for it.
+anchor for it. A lane whose writes pass its anchor before the release's read
+loses the anchor and sets ``OVERFLOW``, and the unit stays unaligned until a
+position for which every lane keeps its anchor.
 
 Read schedule
 ~~~~~~~~~~~~~
@@ -309,17 +314,28 @@ how many the latest PHY holds: it holds ``F`` plus at most the 2 blocks of one
 decision plus the 8-cycle decision pipeline (at most 16 blocks). Any other PHY
 holds that plus its skew to the latest one, which is at most 500 ns (782
 blocks) in mode A and 1.1 us (860 blocks) in mode B. ``F`` is set at each
-overhead release from the exchanged schedule, and the schedule itself drifts by
-at most 100 ppm of one overhead period (1.3 ns, 2 blocks) plus one timestamp
-tick (3.2 ns, 5 blocks in mode A, 3 in mode B) between positions. A gap on
-the latest local PHY between its overhead block and the release lowers ``F``
-by up to 20 blocks, and a gap there before the next overhead block delays the
-local egress by 20 blocks while the epoch, set by the sister's PHYs, may not
-move. The lead must cover one gap, one tick and the drift, 27 blocks in mode
-A, so ``LEAD`` is 32 by default. The egress then reaches the next overhead
-block at least 5 blocks early and never late, pauses there, and the levels
-restart from the same bound at every position. The lead does not raise the
-largest level, which is set at the overhead release.
+overhead release from the exchanged schedule. Between positions that schedule
+moves against the latest local PHY by the drift between two far ends that are
+each within 100 ppm (200 ppm of one overhead period, 2.6 ns, 4 blocks in mode
+A) plus one timestamp tick (3.2 ns, 5 blocks in mode A, 3 in mode B). A gap
+on the latest local PHY between its overhead block and the release lowers
+``F`` by up to 20 blocks, and a gap there before the next overhead block
+delays the local egress by 20 blocks while the epoch, set by the sister's
+PHYs, may not move.
+
+In mode A the lead must cover one gap (20 blocks), one tick (5), the drift
+(4), the three held cycles after a release, in which ``A`` grows by about 4
+blocks (3 x 1.389) before ``F`` is set, and the word granularity of ``A`` (up
+to 3 blocks), 36 blocks in all. ``LEAD`` is 32 by default, 4 blocks short of
+that sum. In the worst case, with every term at its full size at once, the
+egress therefore reaches the next overhead block about 4 blocks late and the
+alignment is dropped. Measured with ``LEAD`` at 32, a 20-block gap on the
+latest PHY just ahead of its overhead block and the epoch set by the sister,
+the egress reached the overhead block 4 blocks early with the latest PHY
+at -100 ppm, and 2 blocks early with the far ends at +100 and -100 ppm. An
+egress that is early pauses at the overhead block, and the levels restart
+from the same bound at every position. The lead does not raise the largest
+level, which is set at the overhead release.
 
 The largest level is that of the earliest PHY at an overhead release. It
 holds its overhead block for the skew, for a marker gap just ahead of the
@@ -386,6 +402,11 @@ reaches clk_core two cycles ahead of any value that a reset of ``G`` changes.
 When the valid flag falls, the core drops all pending timestamps and its
 alignment.
 
+The board count wraps from 2^48 - 1 to 0, which is a step of +1. The release
+compare, the 2,048-tick pair test and the choice of the later timestamp take
+the difference of two times modulo 2^48 as a signed number, so they hold
+through the wrap.
+
 Exchange
 ~~~~~~~~
 
@@ -395,7 +416,10 @@ Exchange
    6.6 us in mode B, longer than the largest skew), with the missing lanes
    counted as giving no timestamp. The latest of the four
    timestamps is the position's local latest. If any lane gave no timestamp,
-   the position has none. Each position gets a 2-bit tag.
+   the position has none. Each position gets a 2-bit tag. Overhead blocks
+   seen while the time of day is invalid open no position, and lanes whose
+   overhead block comes after the reload form a position that closes 4,096
+   core cycles after it opened, without a timestamp.
 3. The local latest (or its absence) and the tag cross to clk_tod and leave on
    ``ptx_data`` within 8 clk_tod cycles of the last timestamp.
 4. The receive FIFO delivers the sister's words in clk_tod. A sister timestamp
@@ -475,13 +499,21 @@ from the last timestamp to the peer word, and any change to these stages
 changes it.
 
 Set ``RELEASE_DELAY`` to the least value for your link, the same in both
-units. A larger value only costs buffer. A smaller one arms the epoch after its
-decision, so the unit releases late by the shortfall and the two units leave
-apart. The reset value of 48 ticks covers a link of up to 101 ns in mode A and
-92 ns in mode B. In mode A the full skew of 500 ns with a marker gap holds up
-to 46 ticks, that is a link of up to 94 ns. The skew tolerated with a gap just
-ahead of the latest PHY's overhead block, at both +100 and -100 ppm, comes from
-the reference model (``model/skew_tolerance.py``, 0.5 ns steps):
+units. A smaller one arms the epoch after its decision, so the unit releases
+late by the shortfall and the two units leave apart. A larger one holds more
+of the buffer. The earliest PHY must still hold its anchor at the release, so
+its skew, gap and hold to the decision, counted as in the Fill levels table,
+must fit in 1,024 blocks. The largest useful value is therefore about 206
+ticks in mode A ((1,024 - 3) / 5 + 2) and 410 in mode B
+((1,024 - 2.5) / 2.5 + 2) at zero skew, less one tick for every 5 blocks
+(mode A) or 2.5 blocks (mode B) of skew and gap. Above it the earliest PHY's
+anchor is overwritten before its release, so no position can be released and
+the unit does not align. The reset value of 48 ticks covers a link of up to
+101 ns in mode A and 92 ns in mode B. In mode A the full skew of 500 ns with a
+marker gap holds up to 46 ticks, that is a link of up to 94 ns. The skew
+tolerated with a gap just ahead of the latest PHY's overhead block, at both
++100 and -100 ppm, comes from the reference model
+(``model/skew_tolerance.py``, 0.5 ns steps):
 
 .. list-table::
    :header-rows: 1
@@ -544,10 +576,11 @@ Configuration and status
 The pclk side sends all configuration registers to clk_core as one held word
 with request and acknowledge, over and over, so that a reset of either side is
 followed by a fresh copy within one transfer (under 2 us). ``CONTROL.REALIGN``
-and ``ERR_INJECT.ARM`` travel as toggles, so that each write acts once.
-Counters, status and event flags come back to pclk the same way, as one
-snapshot from clk_core. Peer-word errors, which are found in clk_tod, reach
-clk_core with the epoch of the position being exchanged.
+and ``ERR_INJECT.ARM`` travel as toggles, so that each write acts once. The
+snapshot carries the arm toggle back once every lane of the mask has applied
+the arm, which clears ARM. Counters, status and event flags come back to pclk
+the same way, as one snapshot from clk_core. Peer-word errors, which are found
+in clk_tod, reach clk_core with the epoch of the position being exchanged.
 
 Clocking
 --------
@@ -592,12 +625,15 @@ only while ``rate_sel`` selects it (through its own two-flop synchronizer).
 The enable falls on a falling edge, when the PLL is low, so no pulse is cut.
 
 ``rst_core_n`` clears the enable of the side that ``rate_sel`` does not
-select, asynchronously. The selected side keeps running, so the core logic is
-clocked during its reset and resets synchronously. If the outgoing PLL stopped
-before its enable fell, high or low, the clear still forces that side's AND
-gate to 0, and the selected side starts through its synchronizer. An ICG cell
-is not used here, because its latch keeps the old enable while a stopped clock
-stays high.
+select, asynchronously, and sets that side's two synchronizers, of
+``rate_sel`` and of the other side's enable, to read "disabled". A PLL that
+restarts after the clear therefore finds its side off until ``rate_sel``
+selects it. The selected side keeps running, so the core logic is clocked
+during its reset and resets synchronously. If the outgoing PLL stopped before
+its enable fell, high or low, the clear still forces that side's AND gate to
+0, and the selected side starts through its synchronizer. An ICG cell is not
+used here, because its latch keeps the old enable while a stopped clock stays
+high.
 
 A second mux selects ``clk_scan`` when ``test_mode`` is 1. The mux flip-flops
 use asynchronous-clear cells and are kept off the scan chains. In mode A each
@@ -939,7 +975,7 @@ Crossings
      - clk_core
      - configuration
      - held data with request and acknowledge, repeated
-   * - clk_core, clk_tod
+   * - clk_core
      - pclk
      - counters, status, event flags
      - snapshot with request and acknowledge, repeated
@@ -953,9 +989,12 @@ Crossings
      - asynchronous assertion, three-flop synchronous release
 
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at
-most 0.8888 ns with ``set_false_path -hold``. The 48 Gray bits are bounded at
-0.5 ns, their launch and first-stage flip-flops are placed as a group, and
-their skew with clock arrivals included is measured on the layout.
+most 0.8888 ns with ``set_false_path -hold``. The exceptions of the
+configuration and the snapshot pair pclk with clk_core only. The 48 Gray bits
+are bounded at 0.5 ns, 56% of a mode A core period, and their skew with clock
+arrivals included is measured on the layout. No flow step groups or places
+their launch and first-stage flip-flops, so the bit skew rests on that bound
+and that measurement.
 
 A held-data crossing works as follows. The source loads its word into the
 held register only outside its own reset and only once the previous word is
@@ -970,9 +1009,14 @@ that was never loaded (a power-up value), and after a reset of the source
 alone it receives the held word intact or nothing. Where a transfer is
 repeated after a reset (offset, configuration and snapshot), the acknowledge
 is held opposite the request during the destination's reset, so the held
-word is taken again when that reset ends. The first request taken after a
-destination reset is treated as a repeat whether its word is delivered or
-not, so it raises no time-of-day jump and sets no interrupt event.
+word is taken again when that reset ends. The source of such a transfer also
+sees the destination's reset through a synchronizer and stays busy while it
+sees it, so no word loads during that reset except in the two source cycles
+before it is seen. The first request taken after a destination reset is
+therefore that of the held word. It is treated as a repeat whether its word
+is delivered or not, so it raises no time-of-day jump and sets no interrupt
+event. The first offset after ``rst_tod_n`` sets ``TOD_JUMP``, except when it
+is the first transfer that clk_core takes after its own reset.
 
 Scan
 ----
@@ -1054,11 +1098,11 @@ they are placed. That gives 14 regions (``flow/clock_regions.tcl``).
      - Cell
      - Place
    * - Root
-     - BUFx12f SLVT
+     - BUFx8 SLVT
      - beside the mux output
    * - Branch, west and east
      - BUFx16f SLVT
-     - south strip, between the first and second pin channel of each half
+     - 8 um west and east of the root, two rows above it
    * - Column, one per PHY slice
      - BUFx16f SLVT
      - middle of the pin channel
