@@ -52,7 +52,8 @@ First review
      - ``set_max_delay -datapath_only`` is rejected by the installed timer, and a
        0.8888 ns bound per Gray bit still lets the bit spread reach 0.895 ns.
      - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``; Gray bits
-       bounded at 0.5 ns and placed as a group; spread measured with clock arrivals.
+       bounded at 0.5 ns and their spread measured with clock arrivals on the layout.
+       No flow step groups or places their flip-flops.
      - ``signoff run --early`` on every mode's SDC in CI, passed; Gray bus skew script on
        the routed layout, passed (154.1 ps on release 1.0's layout 2c, 130.9 ps on
        release 1.1's layout 1.1c)
@@ -216,8 +217,8 @@ over many positions and showed four more faults, which changed the plan.
      - low
      - The 8-cycle decision pipeline takes 4 ticks in mode B, so the stated window of 1 to
        3 ticks between ``E + RELEASE_DELAY - 2`` and the release cannot hold there.
-     - The window is stated per mode (2 to 4 ticks in mode A, 4.5 to 6.5 in mode B); both
-       units keep the same figure, which is what alignment needs.
+     - The window is stated per mode (3.5 to 4.5 ticks in mode A, 6.5 to 8 in mode B);
+       both units keep the same figure, which is what alignment needs.
      - bench release-time check in both modes; passed
 
 Mode-switch test
