@@ -12,14 +12,27 @@ module mode_switch_tb;
   localparam real FLOOR_NS = 0.44;
   localparam real REALIGN_LIMIT_US = 26.2;
   localparam real MIN_MUX_DELAY_NS = 0.01;
+  localparam real FOLLOW_LAG_NS = 0.5;
 
   // Run options
   string   case_name = "clean";
   int      ppm = 100;
   real     switch_ns = 20000.0;
-  real     first_b_overhead_ns = 3000.0;
+  real     first_new_ns = 3000.0;
   real     limit_ns = 70000.0;
-  int      b_positions_wanted = 2;
+  int      new_positions_wanted = 2;
+  bit      from_b = 0;
+  real     skew_step_ns = 150.0;
+  bit      continuous = 0;
+  bit      place_switch = 0;
+  real     old_expected_ns = 0.0;
+  string   stop_at_switch = "";
+  real     reset_ns = 160.0;
+  real     restart_ns = -1.0;
+  real     sister_lead_ns = -1.0;
+  bit      read_fill_level = 0;
+  bit      first_position = 0;
+  bit      follow_to_end = 0;
 
   // Clocks, resets and static inputs
   logic clk_pll_a = 1'b0;
@@ -32,8 +45,12 @@ module mode_switch_tb;
   logic [47:0] tod_count = 48'h0000_89AB_0000;
   logic pll_a_run = 1'b1;
   logic pll_a_level = 1'b0;
+  logic pll_b_run = 1'b1;
+  logic pll_b_level = 1'b0;
   realtime pll_a_rise = 0.0;
+  realtime pll_a_fall = 0.0;
   realtime pll_b_rise = 0.0;
+  realtime pll_b_fall = 0.0;
 
   // Ports
   logic [131:0] ing_block [4];
@@ -46,20 +63,25 @@ module mode_switch_tb;
   logic [31:0]  prx_data;
   logic         prx_valid;
   logic         clk_prx;
+  logic [31:0]  link_data;
+  logic         link_valid;
+  logic [11:0]  paddr = '0;
+  logic         psel = 1'b0;
+  logic         penable = 1'b0;
   logic [31:0]  prdata;
   logic         pready;
   logic         pslverr;
   logic         clk_core;
 
   // Far end and checker state
-  real     skew_ns [4] = '{0.0, 150.0, 300.0, 450.0};
+  // Stream 0 is the mode before the switch, stream 1 the mode after it.
+  real     skew_ns [4];
   real     start_ns = 1000.0;
-  real     slot_a_ns;
-  real     slot_b_ns;
-  longint  next_a [4];
-  longint  next_b [4];
+  real     slot_ns [2];
+  longint  new_offset [4];
+  longint  next_index [4][2];
   longint  expected [4];
-  bit      in_b [4];
+  bit      in_new [4];
   bit      started [4];
   int      errors = 0;
   realtime last_edge = -1.0;
@@ -73,20 +95,39 @@ module mode_switch_tb;
   real     min_after_switch = 1.0e9;
   realtime min_after_switch_at = 0.0;
   int      short_pulses = 0;
-  real     mux_delay_a = -1.0;
-  real     mux_delay_b = -1.0;
-  int      a_positions = 0;
-  int      b_positions = 0;
+  real     mux_delay_old = -1.0;
+  real     mux_delay_new = -1.0;
+  int      old_positions = 0;
+  int      new_positions = 0;
   realtime realigned_at = -1.0;
-  realtime check_b_from = -1.0;
-  int      b_edges_checked = 0;
+  realtime check_new_from = -1.0;
+  int      new_edges_checked = 0;
   bit      switched = 0;
   int      core_edges = 0;
+
+  // Counts of the checks that run to the end
+  realtime follow_last_rise = -1.0;
+  int      follow_errors = 0;
+  int      follow_edges = 0;
+  int      egress_errors = 0;
+  int      egress_changes = 0;
+  int      fill_reads = 0;
+  int      fill_errors = 0;
+  int      stream_errors = 0;
+  longint  since_old [4];
+  realtime old_expected_at [4];
+  realtime first_new_at [4];
 
   function automatic void fail(string text);
     errors++;
     if (errors <= 40)
       $display("[%0.3f ns] ERROR %s", $realtime, text);
+  endfunction
+
+  // Report a total at the end even past the cap on messages
+  function automatic void fail_total(string text);
+    errors++;
+    $display("[%0.3f ns] ERROR %s", $realtime, text);
   endfunction
 
   function automatic void note(string text);
@@ -124,31 +165,52 @@ module mode_switch_tb;
     return crc;
   endfunction
 
-  // Mode A blocks count from the far end's start, mode B blocks from the
-  // switch, with the first B overhead block first_b_overhead_ns after it
-  function automatic longint b_offset();
-    return longint'(first_b_overhead_ns / slot_b_ns);
+  // Name the modes and PLLs of the two streams
+  function automatic bit stream_is_b(input bit s);
+    return s ^ from_b;
   endfunction
 
-  function automatic bit is_overhead_index(input bit b_stream, input longint index);
-    if (b_stream)
-      return index >= b_offset() && (index - b_offset()) % SPACING_B == 0;
-    return index % SPACING_A == 0;
+  function automatic string mode_name(input bit s);
+    return stream_is_b(s) ? "B" : "A";
   endfunction
 
-  function automatic logic [65:0] make_block(input int p, input bit b_stream, input longint index);
+  function automatic int spacing(input bit s);
+    return stream_is_b(s) ? SPACING_B : SPACING_A;
+  endfunction
+
+  function automatic realtime pll_rise(input bit s);
+    return stream_is_b(s) ? pll_b_rise : pll_a_rise;
+  endfunction
+
+  function automatic realtime pll_fall(input bit s);
+    return stream_is_b(s) ? pll_b_fall : pll_a_fall;
+  endfunction
+
+  function automatic real pll_period(input bit s);
+    return stream_is_b(s) ? 1.6 : 0.8888;
+  endfunction
+
+  // Old-mode blocks count from the far end's start, new-mode blocks from
+  // the switch, with the first new overhead block first_new_ns after it
+  function automatic bit is_overhead_index(input int p, input bit s, input longint index);
+    if (s)
+      return index >= new_offset[p] && (index - new_offset[p]) % spacing(1) == 0;
+    return index % spacing(0) == 0;
+  endfunction
+
+  function automatic logic [65:0] make_block(input int p, input bit s, input longint index);
     logic [65:0] b;
-    if (is_overhead_index(b_stream, index)) begin
+    if (is_overhead_index(p, s, index)) begin
       b = '0;
       b[1:0] = 2'b10;
       b[9:2] = 8'h4B;
       b[13:10] = 4'h5;
-      b[44:14] = b_stream ? 31'((index - b_offset()) / SPACING_B) : 31'(index / SPACING_A);
-      b[45] = b_stream;
+      b[44:14] = s ? 31'((index - new_offset[p]) / spacing(1)) : 31'(index / spacing(0));
+      b[45] = stream_is_b(s);
       b[49:46] = 4'(p);
       b[65:50] = overhead_crc(b);
     end else begin
-      b = {b_stream ? 4'hB : 4'hA, 4'(p), 24'(index), 32'(index) * 32'h9E3779B1, 2'b01};
+      b = {stream_is_b(s) ? 4'hB : 4'hA, 4'(p), 24'(index), 32'(index) * 32'h9E3779B1, 2'b01};
     end
     return b;
   endfunction
@@ -157,10 +219,24 @@ module mode_switch_tb;
     return b[1:0] == 2'b10 && b[9:2] == 8'h4B && b[13:10] == 4'h5;
   endfunction
 
-  function automatic real arrival(input int p, input bit b_stream, input longint index);
-    if (b_stream)
-      return switch_ns + real'(index) * slot_b_ns + skew_ns[p];
-    return start_ns + real'(index) * slot_a_ns + skew_ns[p];
+  // A continuous far end runs every PHY on through the switch without a
+  // pause and keeps the skew in the offsets of its new overhead blocks
+  function automatic real arrival(input int p, input bit s, input longint index);
+    if (s)
+      return switch_ns + real'(index) * slot_ns[1] + (continuous ? 0.0 : skew_ns[p]);
+    return start_ns + real'(index) * slot_ns[0] + skew_ns[p];
+  endfunction
+
+  function automatic real latest_overhead(input bit s, input longint k);
+    real latest;
+    real t;
+    latest = 0.0;
+    for (int p = 0; p < 4; p++) begin
+      t = arrival(p, s, s ? new_offset[p] + k * spacing(1) : k * spacing(0));
+      if (t > latest)
+        latest = t;
+    end
+    return latest;
   endfunction
 
   // PLL A stops at the chosen level when pll_a_run falls
@@ -173,15 +249,22 @@ module mode_switch_tb;
         clk_pll_a = pll_a_level;
       if (pll_a_run && clk_pll_a)
         pll_a_rise = $realtime;
+      if (pll_a_run && !clk_pll_a)
+        pll_a_fall = $realtime;
     end
   end
 
   initial begin
-    #0.3;
-    forever begin
-      #0.8 clk_pll_b = ~clk_pll_b;
-      if (clk_pll_b)
+    for (longint k = 1; ; k++) begin
+      #(0.3 + real'(k) * 0.8 - $realtime);
+      if (pll_b_run)
+        clk_pll_b = ~clk_pll_b;
+      else
+        clk_pll_b = pll_b_level;
+      if (pll_b_run && clk_pll_b)
         pll_b_rise = $realtime;
+      if (pll_b_run && !clk_pll_b)
+        pll_b_fall = $realtime;
     end
   end
 
@@ -203,7 +286,8 @@ module mode_switch_tb;
   initial begin
     forever begin
       #2000;
-      note($sformatf("%0d mode A and %0d mode B positions so far", a_positions, b_positions));
+      note($sformatf("%0d mode A and %0d mode B positions so far", from_b ? new_positions : old_positions,
+                     from_b ? old_positions : new_positions));
     end
   end
 
@@ -213,9 +297,16 @@ module mode_switch_tb;
     .valid_in  (ptx_valid),
     .data_in   (ptx_data),
     .clk_out   (clk_prx),
-    .valid_out (prx_valid),
-    .data_out  (prx_data)
+    .valid_out (link_valid),
+    .data_out  (link_data)
   );
+
+  // Answer from a sister ahead of the unit in the cases that ask for one
+  logic        sister_valid = 1'b0;
+  logic [31:0] sister_data = '0;
+
+  assign prx_valid = (sister_lead_ns >= 0.0) ? sister_valid : link_valid;
+  assign prx_data = (sister_lead_ns >= 0.0) ? sister_data : link_data;
 
   flexe_deskew u_dut (
     .clk_pll_a   (clk_pll_a),
@@ -255,9 +346,9 @@ module mode_switch_tb;
     .ptx_data    (ptx_data),
     .ptx_valid   (ptx_valid),
     .clk_ptx     (clk_ptx),
-    .paddr       (12'd0),
-    .psel        (1'b0),
-    .penable     (1'b0),
+    .paddr       (paddr),
+    .psel        (psel),
+    .penable     (penable),
     .pwrite      (1'b0),
     .pwdata      (32'd0),
     .pstrb       (4'd0),
@@ -307,50 +398,114 @@ module mode_switch_tb;
     core_edges++;
   end
 
-  // Take the mux delay from PLL A in steady mode A
+  // Take the mux delay from the old PLL before the switch
   always @(posedge clk_core) begin
-    if (!switched && mux_delay_a < 0.0 && $realtime >= measure_from + 100.0) begin
-      mux_delay_a = $realtime - pll_a_rise;
-      note($sformatf("clk_core rises %0.4f ns after PLL A", mux_delay_a));
-      check_delays_annotated(mux_delay_a);
+    if (!switched && mux_delay_old < 0.0 && $realtime >= measure_from + 100.0) begin
+      mux_delay_old = $realtime - pll_rise(0);
+      note($sformatf("clk_core rises %0.4f ns after PLL %s", mux_delay_old, mode_name(0)));
+      check_delays_annotated(mux_delay_old);
     end
   end
 
-  // Require clk_core to follow PLL B once the switch has settled
+  // Require clk_core to follow the new PLL once the switch has settled
   always @(posedge clk_core) begin
-    if (check_b_from >= 0.0 && $realtime >= check_b_from && b_edges_checked < 200) begin
+    if (check_new_from >= 0.0 && $realtime >= check_new_from && new_edges_checked < 200) begin
       real lag;
-      lag = $realtime - pll_b_rise;
-      if (b_edges_checked == 0) begin
-        mux_delay_b = lag;
-        note($sformatf("clk_core rises %0.4f ns after PLL B", lag));
-        check_delays_annotated(mux_delay_b);
+      lag = $realtime - pll_rise(1);
+      if (new_edges_checked == 0) begin
+        mux_delay_new = lag;
+        note($sformatf("clk_core rises %0.4f ns after PLL %s", lag, mode_name(1)));
+        check_delays_annotated(mux_delay_new);
       end
       if (lag < 0.0 || lag > 0.5)
-        fail($sformatf("clk_core rises %0.3f ns after PLL B", lag));
-      if (b_edges_checked > 0 && ($realtime - last_rise < 1.55 || $realtime - last_rise > 1.65))
-        fail($sformatf("clk_core period %0.3f ns after the switch, not PLL B's 1.6 ns", $realtime - last_rise));
-      b_edges_checked++;
+        fail($sformatf("clk_core rises %0.3f ns after PLL %s", lag, mode_name(1)));
+      if (new_edges_checked > 0 && ($realtime - last_rise < pll_period(1) - 0.05 ||
+                                    $realtime - last_rise > pll_period(1) + 0.05))
+        fail($sformatf("clk_core period %0.3f ns after the switch, not PLL %s's %0.4g ns", $realtime - last_rise,
+                       mode_name(1), pll_period(1)));
+      new_edges_checked++;
     end
     last_rise = $realtime;
   end
 
+  // Hold every later edge of clk_core to the new PLL, to the end of the run
+  always @(clk_core) begin
+    if (follow_to_end && check_new_from >= 0.0 && $realtime >= check_new_from) begin
+      real lag;
+      string problem;
+      problem = "";
+      lag = $realtime - ((clk_core === 1'b1) ? pll_rise(1) : pll_fall(1));
+      if (lag < 0.0 || lag > FOLLOW_LAG_NS)
+        problem = $sformatf("clk_core %s %0.3f ns after PLL %s's last %s edge", (clk_core === 1'b1) ? "rises" : "falls",
+                            lag, mode_name(1), (clk_core === 1'b1) ? "rising" : "falling");
+      if (clk_core === 1'b1) begin
+        if (follow_last_rise >= 0.0 && ($realtime - follow_last_rise < pll_period(1) - 0.05 ||
+                                        $realtime - follow_last_rise > pll_period(1) + 0.05))
+          problem = $sformatf("clk_core rises %0.3f ns after its previous rising edge, not PLL %s's %0.4g ns",
+                              $realtime - follow_last_rise, mode_name(1), pll_period(1));
+        follow_last_rise = $realtime;
+      end
+      follow_edges++;
+      if (problem != "") begin
+        follow_errors++;
+        if (follow_errors <= 6)
+          fail(problem);
+      end
+    end
+  end
+
+  // Require every egress change at a rising edge of the new PLL and at none
+  // of the old PLL
+  logic [535:0] egress_bus;
+
+  assign egress_bus = {egr_valid[3], egr_block[3], egr_valid[2], egr_block[2], egr_valid[1], egr_block[1],
+                       egr_valid[0], egr_block[0]};
+
+  always @(egress_bus) begin
+    if (follow_to_end && check_new_from >= 0.0 && $realtime >= check_new_from) begin
+      real lag_new;
+      real lag_old;
+      lag_new = $realtime - pll_rise(1);
+      lag_old = $realtime - pll_rise(0);
+      egress_changes++;
+      if (lag_new > FOLLOW_LAG_NS || (pll_rise(0) > pll_rise(1) && lag_old <= FOLLOW_LAG_NS)) begin
+        egress_errors++;
+        if (egress_errors <= 6)
+          fail($sformatf("egress changes %0.3f ns after a rising edge of PLL %s, %0.3f ns after one of PLL %s",
+                         lag_old, mode_name(0), lag_new, mode_name(1)));
+      end
+    end
+  end
+
+  // Run the PCS and demux neighbors from the selected PLL in the cases that
+  // hold clk_core to it, and from clk_core otherwise
+  logic neighbor_clk;
+
+  assign neighbor_clk = !follow_to_end ? clk_core : ((switched ^ from_b) ? clk_pll_b : clk_pll_a);
+
   // Feed each PHY the blocks that have arrived, at most two a cycle
   for (genvar p = 0; p < 4; p++) begin : g_ingress
-    always @(negedge clk_core) begin
+    always @(negedge neighbor_clk) begin
       logic [65:0] out [2];
       int count;
+      bit s;
       out[0] = {$urandom, $urandom, $urandom};
       out[1] = {$urandom, $urandom, $urandom};
       count = 0;
-      while (count < 2 && !switched && arrival(p, 0, next_a[p]) <= $realtime) begin
-        out[count] = make_block(p, 0, next_a[p]);
-        next_a[p]++;
-        count++;
-      end
-      while (count < 2 && switched && arrival(p, 1, next_b[p]) <= $realtime) begin
-        out[count] = make_block(p, 1, next_b[p]);
-        next_b[p]++;
+      s = switched;
+      while (count < 2 && arrival(p, s, next_index[p][s]) <= $realtime) begin
+        out[count] = make_block(p, s, next_index[p][s]);
+
+        // Note where the old expected overhead position falls in the new stream
+        if (!s && is_overhead_index(p, 0, next_index[p][0]))
+          since_old[p] = 0;
+        else
+          since_old[p]++;
+        if (s && since_old[p] == spacing(0) && old_expected_at[p] < 0.0)
+          old_expected_at[p] = $realtime;
+        if (s && next_index[p][1] == new_offset[p])
+          first_new_at[p] = $realtime;
+        next_index[p][s]++;
         count++;
       end
       ing_block[p] = {out[1], out[0]};
@@ -358,39 +513,46 @@ module mode_switch_tb;
     end
   end
 
-  // Check each egress stream: in order from an overhead block, mode B after mode A
-  always @(negedge clk_core) begin
-    if (rst_core_n) begin
+  // Check each egress stream: in order from an overhead block, new mode after old
+  // The demux sees the last blocks held while clk_core is stopped, so the
+  // cases that stop the old PLL check from the end of the reset.
+  always @(negedge neighbor_clk) begin
+    if (rst_core_n && (stop_at_switch == "" || !switched || check_new_from >= 0.0)) begin
       for (int p = 0; p < 4; p++) begin
-        for (int s = 0; s < 2; s++) begin
+        for (int h = 0; h < 2; h++) begin
           logic [65:0] b;
-          bit b_stream;
-          if (!egr_valid[p][s])
+          bit s;
+          if (!egr_valid[p][h])
             continue;
-          b = egr_block[p][66 * s +: 66];
-          b_stream = is_overhead(b) ? b[45] : (b[65:62] == 4'hB);
-          if (!started[p] || b_stream != in_b[p]) begin
-            if (!is_overhead(b) || (in_b[p] && !b_stream)) begin
+          b = egr_block[p][66 * h +: 66];
+          s = (is_overhead(b) ? b[45] : (b[65:62] == 4'hB)) ^ from_b;
+          if (!started[p] || s != in_new[p]) begin
+            if (!is_overhead(b) || (in_new[p] && !s)) begin
+              stream_errors++;
               fail($sformatf("PHY %0d released %h out of any stream", p, b));
               continue;
             end
             started[p] = 1;
-            in_b[p] = b_stream;
-            expected[p] = b_stream ? b_offset() + longint'(b[44:14]) * SPACING_B : longint'(b[44:14]) * SPACING_A;
+            in_new[p] = s;
+            expected[p] = s ? new_offset[p] + longint'(b[44:14]) * spacing(1) : longint'(b[44:14]) * spacing(0);
           end
-          if (b !== make_block(p, b_stream, expected[p]))
-            fail($sformatf("PHY %0d block %h where %s index %0d was due", p, b, b_stream ? "B" : "A",
-                           expected[p]));
+          if (b !== make_block(p, s, expected[p])) begin
+            stream_errors++;
+            fail($sformatf("PHY %0d block %h where %s index %0d was due", p, b, mode_name(s), expected[p]));
+          end
           if (is_overhead(b) && p == 0) begin
-            if (b_stream) begin
-              b_positions++;
+            if (s) begin
+              new_positions++;
               if (realigned_at < 0.0) begin
                 realigned_at = last_rise;
-                note($sformatf("realigned in mode B at position %0d", b[44:14]));
+                note($sformatf("realigned in mode %s at position %0d", mode_name(1), b[44:14]));
+                if (first_position && b[44:14] != 0)
+                  fail($sformatf("realigned at mode %s position %0d, not at its first position", mode_name(1),
+                                 b[44:14]));
               end
             end else begin
-              a_positions++;
-              note($sformatf("mode A position %0d left", b[44:14]));
+              old_positions++;
+              note($sformatf("mode %s position %0d left", mode_name(0), b[44:14]));
             end
           end
           expected[p]++;
@@ -398,6 +560,74 @@ module mode_switch_tb;
       end
     end
   end
+
+  // Read one APB register
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    int waits;
+    @(posedge pclk);
+    #1;
+    paddr = address;
+    psel = 1'b1;
+    penable = 1'b0;
+    @(posedge pclk);
+    #1;
+    penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (pready || waits > 100)
+        break;
+      waits++;
+    end
+    if (!pready)
+      fail($sformatf("APB read of %03h never completed", address));
+    data = prdata;
+    #1;
+    psel = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  // Read every FILL_LEVEL in turn for the whole run
+  task automatic read_fill_levels();
+    logic [31:0] data;
+    forever begin
+      for (int p = 0; p < 4; p++) begin
+        apb_read(12'h070 + 12'(4 * p), data);
+        fill_reads++;
+        if (data[26:16] < data[10:0]) begin
+          fill_errors++;
+          if (fill_errors <= 3)
+            fail($sformatf("FILL_LEVEL[%0d] reads %08h, its largest level below its level", p, data));
+        end
+      end
+    end
+  endtask
+
+  // Send one sister pair that reaches prx at a given time
+  task automatic send_sister_pair(input realtime arrive);
+    logic [47:0] stamp;
+    #(arrive - $realtime);
+    @(posedge clk_prx);
+    #0.3;
+    stamp = tod_count;
+    sister_data = {2'b01, 6'd0, stamp[47:24]};
+    sister_valid = 1'b1;
+    @(posedge clk_prx);
+    #0.3;
+    sister_data = {2'b10, 6'd0, stamp[23:0]};
+    @(posedge clk_prx);
+    #0.3;
+    sister_valid = 1'b0;
+    sister_data = $urandom;
+  endtask
+
+  // Answer every position ahead of the unit's latest PHY
+  task automatic run_sister();
+    for (longint k = 0; latest_overhead(0, k) < switch_ns; k++)
+      send_sister_pair(latest_overhead(0, k) - sister_lead_ns);
+    for (longint k = 0; ; k++)
+      send_sister_pair(latest_overhead(1, k) - sister_lead_ns);
+  endtask
 
   // Report the pulses and the realignment
   task automatic finish_case();
@@ -414,30 +644,49 @@ module mode_switch_tb;
     note($sformatf("shortest pulse ending after the switch %0.4f ns from %0.3f ns", min_after_switch,
                    min_after_switch_at));
     if (short_pulses > 0)
-      fail($sformatf("%0d pulses under %0.2f ns at the mux output, the shortest %0.4f ns (%s) from %0.3f ns",
-                     short_pulses, FLOOR_NS, shortest, shortest_kind, shortest_at));
-    if (b_edges_checked < 200)
-      fail($sformatf("clk_core gave only %0d rising edges after the switch", b_edges_checked));
+      fail_total($sformatf("%0d pulses under %0.2f ns at the mux output, the shortest %0.4f ns (%s) from %0.3f ns",
+                           short_pulses, FLOOR_NS, shortest, shortest_kind, shortest_at));
+    if (new_edges_checked < 200)
+      fail_total($sformatf("clk_core gave only %0d rising edges after the switch", new_edges_checked));
+    if (follow_to_end) begin
+      note($sformatf("%0d clk_core edges and %0d egress changes held to PLL %s from %0.3f ns", follow_edges,
+                     egress_changes, mode_name(1), check_new_from));
+      if (follow_errors > 0)
+        fail_total($sformatf("%0d clk_core edges off PLL %s", follow_errors, mode_name(1)));
+      if (egress_errors > 0)
+        fail_total($sformatf("%0d egress changes off the rising edges of PLL %s", egress_errors, mode_name(1)));
+      if (stream_errors > 0)
+        fail_total($sformatf("%0d egress blocks other than the block due in their stream", stream_errors));
+    end
+    if (read_fill_level) begin
+      note($sformatf("%0d FILL_LEVEL reads", fill_reads));
+      if (fill_errors > 0)
+        fail_total($sformatf("%0d FILL_LEVEL reads with the largest level below the level", fill_errors));
+      if (fill_reads < 100)
+        fail_total($sformatf("only %0d FILL_LEVEL reads", fill_reads));
+    end
     if (pulse_only) begin
       realign = "not_measured";
     end else begin
       if (realigned_at < 0.0) begin
-        fail("the unit did not realign in mode B");
+        fail_total($sformatf("the unit did not realign in mode %s", mode_name(1)));
         realign_us = -1.0;
       end else begin
         realign_us = (realigned_at - switch_ns) / 1000.0;
         if (realign_us > REALIGN_LIMIT_US)
-          fail($sformatf("realigned %0.2f us after the switch, more than %0.1f us", realign_us,
-                         REALIGN_LIMIT_US));
+          fail_total($sformatf("realigned %0.2f us after the switch, more than %0.1f us", realign_us,
+                               REALIGN_LIMIT_US));
       end
-      if (b_positions < b_positions_wanted)
-        fail($sformatf("only %0d mode B positions left, %0d wanted", b_positions, b_positions_wanted));
+      if (new_positions < new_positions_wanted)
+        fail_total($sformatf("only %0d mode %s positions left, %0d wanted", new_positions, mode_name(1),
+                             new_positions_wanted));
       realign = $sformatf("%0.2f", realign_us);
     end
     $display("RESULT mode_switch %s min_pulse_ns %0.4f short_pulses %0d realign_us %s", case_name, shortest,
              short_pulses, realign);
     $display("RESULT mode_switch %s min_pulse_after_switch_ns %0.4f mux_delay_a_ns %0.4f mux_delay_b_ns %0.4f",
-             case_name, min_after_switch, mux_delay_a, mux_delay_b);
+             case_name, min_after_switch, from_b ? mux_delay_new : mux_delay_old,
+             from_b ? mux_delay_old : mux_delay_new);
     $display("RESULT mode_switch %s sim_ns %0.0f", case_name, $realtime);
 
     if (errors == 0) begin
@@ -449,25 +698,84 @@ module mode_switch_tb;
     end
   endtask
 
+  // Put the switch where PHY 0's old expected overhead position falls
+  // old_expected_ns from its first new overhead block, at the first old
+  // position that leaves switch_ns or later
+  task automatic place_the_switch();
+    longint new_index;
+    longint old_count;
+    real first_switch;
+    new_index = new_offset[0] + longint'(old_expected_ns / slot_ns[1]);
+    old_count = longint'(spacing(0)) - 1 - new_index;
+    first_switch = start_ns + (real'(old_count) + 0.5) * slot_ns[0];
+    for (longint k = 0; ; k++) begin
+      if (first_switch + real'(k * spacing(0)) * slot_ns[0] >= switch_ns) begin
+        switch_ns = first_switch + real'(k * spacing(0)) * slot_ns[0];
+        break;
+      end
+    end
+  endtask
+
+  // Report where each PHY's old expected overhead position fell
+  task automatic report_old_expected();
+    for (int p = 0; p < 4; p++) begin
+      if (old_expected_at[p] < 0.0 || first_new_at[p] < 0.0)
+        fail($sformatf("PHY %0d never reached its old expected overhead position and its first mode %s one", p,
+                       mode_name(1)));
+      else
+        note($sformatf("PHY %0d old expected overhead position %0.2f ns from its first mode %s overhead block", p,
+                       old_expected_at[p] - first_new_at[p], mode_name(1)));
+    end
+  endtask
+
   // Run the case
   initial begin
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("ppm=%d", ppm));
     void'($value$plusargs("switch_ns=%f", switch_ns));
-    void'($value$plusargs("first_b_overhead_ns=%f", first_b_overhead_ns));
+    void'($value$plusargs("first_b_overhead_ns=%f", first_new_ns));
+    void'($value$plusargs("first_overhead_ns=%f", first_new_ns));
     void'($value$plusargs("limit_ns=%f", limit_ns));
-    void'($value$plusargs("b_positions=%d", b_positions_wanted));
+    void'($value$plusargs("b_positions=%d", new_positions_wanted));
+    void'($value$plusargs("positions=%d", new_positions_wanted));
     void'($value$plusargs("pulse_only=%d", pulse_only));
-    slot_a_ns = 0.64 / (1.0 + real'(ppm) * 1.0e-6);
-    slot_b_ns = 1.28 / (1.0 + real'(ppm) * 1.0e-6);
+    void'($value$plusargs("from_b=%d", from_b));
+    void'($value$plusargs("skew_step_ns=%f", skew_step_ns));
+    void'($value$plusargs("continuous=%d", continuous));
+    place_switch = $value$plusargs("old_expected_ns=%f", old_expected_ns);
+    void'($value$plusargs("stop_at_switch=%s", stop_at_switch));
+    void'($value$plusargs("reset_ns=%f", reset_ns));
+    void'($value$plusargs("restart_ns=%f", restart_ns));
+    void'($value$plusargs("sister_lead_ns=%f", sister_lead_ns));
+    void'($value$plusargs("read_fill_level=%d", read_fill_level));
+    void'($value$plusargs("first_position=%d", first_position));
+    void'($value$plusargs("follow_to_end=%d", follow_to_end));
+    slot_ns[0] = (from_b ? 1.28 : 0.64) / (1.0 + real'(ppm) * 1.0e-6);
+    slot_ns[1] = (from_b ? 0.64 : 1.28) / (1.0 + real'(ppm) * 1.0e-6);
     for (int p = 0; p < 4; p++) begin
-      next_a[p] = 0;
-      next_b[p] = 0;
+      skew_ns[p] = real'(p) * skew_step_ns;
+      new_offset[p] = longint'((first_new_ns + (continuous ? skew_ns[p] : 0.0)) / slot_ns[1]);
+      next_index[p][0] = 0;
+      next_index[p][1] = 0;
       started[p] = 0;
-      in_b[p] = 0;
+      in_new[p] = 0;
+      since_old[p] = 0;
+      old_expected_at[p] = -1.0;
+      first_new_at[p] = -1.0;
     end
-    note($sformatf("case %s: far end %0d ppm, switch at %0.0f ns, first B overhead block %0.0f ns later",
-                   case_name, ppm, switch_ns, first_b_overhead_ns));
+    if (place_switch)
+      place_the_switch();
+    rate_sel = from_b;
+    if (from_b)
+      note($sformatf("case %s: far end %0d ppm, mode B to A at %0.0f ns, first A overhead block %0.0f ns later",
+                     case_name, ppm, switch_ns, first_new_ns));
+    else
+      note($sformatf("case %s: far end %0d ppm, switch at %0.0f ns, first B overhead block %0.0f ns later",
+                     case_name, ppm, switch_ns, first_new_ns));
+    if (sister_lead_ns >= 0.0)
+      fork
+        run_sister();
+      join_none
 
     // Release the resets, then measure pulses from the first steady cycles
     #300;
@@ -475,17 +783,63 @@ module mode_switch_tb;
     rst_core_n = 1'b1;
     measure_from = 310.0;
     note("resets released");
+    if (read_fill_level)
+      fork
+        read_fill_levels();
+      join_none
 
-    // Switch under traffic
-    #(switch_ns - $realtime);
-    if (a_positions < 1 && !pulse_only)
-      fail("the unit never aligned in mode A before the switch");
-    rate_sel = 1'b1;
+    // Switch under traffic, at once when the old PLL stops with the switch
+    if (stop_at_switch != "") begin
+      #(switch_ns - 2.0 - $realtime);
+      if (from_b && stop_at_switch == "high")
+        @(posedge clk_pll_b);
+      else if (from_b)
+        @(negedge clk_pll_b);
+      else if (stop_at_switch == "high")
+        @(posedge clk_pll_a);
+      else
+        @(negedge clk_pll_a);
+      #0.1;
+      switch_ns = $realtime;
+    end else begin
+      #(switch_ns - $realtime);
+    end
+    if (old_positions < 1 && !pulse_only)
+      fail($sformatf("the unit never aligned in mode %s before the switch", mode_name(0)));
+    rate_sel = !from_b;
     switched = 1;
-    note("rate_sel set to 1");
+    note($sformatf("rate_sel set to %0d", !from_b));
+
+    // Stop the old PLL with no edge after the switch, free the mux with
+    // rst_core_n, then run the old PLL again with rate_sel unchanged
+    if (stop_at_switch != "") begin
+      if (from_b) begin
+        pll_b_level = stop_at_switch == "high";
+        pll_b_run = 1'b0;
+      end else begin
+        pll_a_level = stop_at_switch == "high";
+        pll_a_run = 1'b0;
+      end
+      note($sformatf("PLL %s stopped %s with the switch", mode_name(0), stop_at_switch));
+      #100;
+      rst_core_n = 1'b0;
+      #(reset_ns);
+      rst_core_n = 1'b1;
+      note($sformatf("rst_core_n pulse of %0.0f ns done", reset_ns));
+      check_new_from = $realtime;
+      if (restart_ns >= 0.0) begin
+        #(restart_ns);
+        if (realigned_at < 0.0)
+          fail($sformatf("the unit had not aligned in mode %s before PLL %s ran again", mode_name(1), mode_name(0)));
+        if (from_b)
+          pll_b_run = 1'b1;
+        else
+          pll_a_run = 1'b1;
+        note($sformatf("PLL %s runs again", mode_name(0)));
+      end
 
     // Stop PLL A before its four cycles, then free the mux with rst_core_n
-    if (case_name.substr(0, 9) == "pll_a_stop") begin
+    end else if (case_name.substr(0, 9) == "pll_a_stop") begin
       int edges_before;
       pll_a_level = case_name.substr(0, 14) == "pll_a_stop_high";
       if (pll_a_level)
@@ -511,7 +865,7 @@ module mode_switch_tb;
         #160;
         note("no rst_core_n pulse");
       end
-      check_b_from = $realtime;
+      check_new_from = $realtime;
 
     // Reset the core in mode B with both PLLs running
     end else if (case_name == "core_reset") begin
@@ -520,28 +874,30 @@ module mode_switch_tb;
       #160;
       rst_core_n = 1'b1;
       note("rst_core_n pulse of 160 ns done");
-      check_b_from = $realtime;
+      check_new_from = $realtime;
     end else begin
       #100;
-      check_b_from = $realtime;
+      check_new_from = $realtime;
     end
 
-    // A pulse run stops once clk_core has followed PLL B for 200 cycles
+    // A pulse run stops once clk_core has followed the new PLL for 200 cycles
     if (pulse_only) begin
       fork
-        wait (b_edges_checked >= 200);
+        wait (new_edges_checked >= 200);
         #(limit_ns - $realtime);
       join_any
     end else begin
 
-      // Wait for the mode B positions, then check the streams for 1 us more
+      // Wait for the new positions, then check the streams for 1 us more
       fork
-        wait (b_positions >= b_positions_wanted);
+        wait (new_positions >= new_positions_wanted);
         #(limit_ns - $realtime);
       join_any
       if ($realtime + 1000.0 < limit_ns)
         #1000;
     end
+    if (place_switch)
+      report_old_expected();
     finish_case();
   end
 

@@ -113,6 +113,9 @@ run_case() {
   [ $verdict = PASS ]
 }
 
+# The restart cases align on the new PLL before the old one runs again
+RESTART_ARGS="+first_overhead_ns=600 +skew_step_ns=64 +restart_ns=1000 +read_fill_level=1 +follow_to_end=1"
+
 # Run the case with its own options, and check the one that must fail
 run_named_case() {
   local name=$1
@@ -129,6 +132,36 @@ run_named_case() {
       else
         run_case $name +first_b_overhead_ns=13000
       fi
+      ;;
+
+    # Stop the old PLL at the switch with no edge after it, free the mux with
+    # rst_core_n, and run the old PLL again 1 us after the reset ends
+    pll_b_stop_high_restart)
+      run_case $name +from_b=1 +stop_at_switch=high +reset_ns=160 $RESTART_ARGS
+      ;;
+    pll_b_stop_low_restart)
+      run_case $name +from_b=1 +stop_at_switch=low +reset_ns=400 $RESTART_ARGS
+      ;;
+    pll_a_stop_high_restart)
+      run_case $name +stop_at_switch=high +reset_ns=400 $RESTART_ARGS
+      ;;
+    pll_a_stop_low_restart)
+      run_case $name +stop_at_switch=low +reset_ns=160 $RESTART_ARGS
+      ;;
+
+    # Switch where the lanes' expected overhead positions, counted on from
+    # the old mode, fall 96 and 32 ns before the first new overhead blocks on
+    # PHYs 0 and 1 and 32 and 96 ns after them on PHYs 2 and 3
+    old_expected_a_to_b)
+      run_case $name +continuous=1 +skew_step_ns=64 +first_overhead_ns=12900 +old_expected_ns=-96 \
+        +first_position=1 +positions=1
+      ;;
+
+    # Mode B to A, with every old expected position ahead of the first mode A
+    # overhead block and a sister whose words lead the unit's latest PHY
+    old_expected_b_to_a)
+      run_case $name +from_b=1 +continuous=1 +skew_step_ns=64 +first_overhead_ns=6000 +old_expected_ns=-200 \
+        +sister_lead_ns=100 +first_position=1 +positions=1 +switch_ns=15000
       ;;
 
     # Leave out the reset after PLL A stops high, which must leave clk_core stuck
@@ -149,7 +182,9 @@ run_named_case() {
 }
 
 if [ -z "$NETLIST" ]; then
-  CASES=${CASES:-"clean clean_late pll_a_stop_high pll_a_stop_low core_reset pll_a_stop_high_no_reset"}
+  CASES=${CASES:-"clean clean_late pll_a_stop_high pll_a_stop_low core_reset pll_a_stop_high_no_reset
+    pll_b_stop_high_restart pll_b_stop_low_restart pll_a_stop_high_restart pll_a_stop_low_restart
+    old_expected_a_to_b old_expected_b_to_a"}
 else
   CASES=${CASES:-"clean_late clean pll_a_stop_high pll_a_stop_low core_reset"}
 fi
