@@ -103,11 +103,11 @@
     "plusargs": [
       "+test=workload",
       "+test=mode_b",
-      "+test=skew_a",
+      "+test=skew_a +then=fill_peak",
       "+test=ppm_plus",
       "+test=ppm_minus",
-      "+test=crc",
-      "+test=secded",
+      "+test=crc +then=crc_pairs",
+      "+test=secded +then=inject_arm",
       "+test=tod_jump",
       "+test=reset_each",
       "+test=reset_core",
