@@ -6,10 +6,14 @@ module held_reset_tb;
   localparam int LOCAL = 0;
   localparam int RESULT = 1;
   localparam int SNAPSHOT = 2;
+  localparam int CONFIGURATION = 3;
+  localparam int OFFSET = 4;
   localparam real RESET_NS = 160.0;
   localparam real RETRY_NS = 1500.0;
   localparam int TRIES = 4;
   localparam real REPLY_NS = 20.0;
+  localparam logic [47:0] JUMP = 48'd1000;
+  localparam real ARM_WAIT_NS = 2000.0;
 
   // Run options
   string transfer_name = "local";
@@ -21,6 +25,7 @@ module held_reset_tb;
   int    first_offset = 0;
   int    last_offset = -1;
   int    after_capture = 6;
+  int    offset_after_capture = 12;
   real   limit_ns = 200000.0;
   real   settle_ns = 200.0;
   int    stride = 1;
@@ -54,6 +59,12 @@ module held_reset_tb;
   logic         pslverr;
   logic         irq;
   logic [18:0]  scan_out;
+  logic [11:0]  paddr = '0;
+  logic         psel = 1'b0;
+  logic         penable = 1'b0;
+  logic         pwrite = 1'b0;
+  logic [31:0]  pwdata = '0;
+  logic [3:0]   pstrb = '0;
 
   // Generate PLL A at 0.8888 ns on average on the 1 ps grid
   initial begin
@@ -87,8 +98,13 @@ module held_reset_tb;
 
   assign core_clk = rate_sel ? pll_b : pll_a;
 
-  always @(posedge clk_tod)
-    tod_count <= tod_count + 48'd1;
+  // Step the board count by one, or jump when asked
+  bit jump_wanted = 0;
+
+  always @(posedge clk_tod) begin
+    tod_count <= tod_count + (jump_wanted ? JUMP : 48'd1);
+    jump_wanted = 0;
+  end
 
   // Design under test
   flexe_deskew dut (
@@ -129,12 +145,12 @@ module held_reset_tb;
     .ptx_data    (ptx_data),
     .ptx_valid   (ptx_valid),
     .clk_ptx     (clk_ptx),
-    .paddr       (12'd0),
-    .psel        (1'b0),
-    .penable     (1'b0),
-    .pwrite      (1'b0),
-    .pwdata      (32'd0),
-    .pstrb       (4'd0),
+    .paddr       (paddr),
+    .psel        (psel),
+    .penable     (penable),
+    .pwrite      (pwrite),
+    .pwdata      (pwdata),
+    .pstrb       (pstrb),
     .pprot       (3'd0),
     .prdata      (prdata),
     .pready      (pready),
@@ -142,7 +158,7 @@ module held_reset_tb;
     .irq         (irq)
   );
 
-  // Registers of the three crossings, from the RTL or the netlist
+  // Registers of the five crossings, from the RTL or the netlist
   logic         local_src_reset_n;
   logic         local_request;
   logic [61:0]  local_held;
@@ -161,6 +177,23 @@ module held_reset_tb;
   logic         snapshot_dst_pulse;
   logic [407:0] snapshot_dst_data;
   logic [407:0] snapshot_mask;
+  logic         configuration_src_reset_n;
+  logic         configuration_request;
+  logic [33:0]  configuration_held;
+  logic         configuration_dst_pulse;
+  logic [33:0]  configuration_dst_data;
+  logic [33:0]  configuration_mask;
+  logic         configuration_dst_reset_n;
+  logic         offset_src_reset_n;
+  logic         offset_request;
+  logic [47:0]  offset_held;
+  logic         offset_dst_pulse;
+  logic [47:0]  offset_dst_data;
+  logic [47:0]  offset_mask;
+  logic         offset_dst_reset_n;
+  logic         realign_action;
+  logic         arm_action;
+  logic         jump_action;
 
 `ifdef NETLIST
   `include "netlist_probes.svh"
@@ -169,6 +202,10 @@ module held_reset_tb;
 `endif
 
   logic judging = 1'b0;
+  logic judging_repeated;
+
+  // Judge the repeated crossings in their own cases only
+  assign judging_repeated = judging && (transfer >= CONFIGURATION);
 
   held_monitor #(.INDEX(LOCAL), .WIDTH(62)) u_local_monitor (
     .src_clk     (core_clk),
@@ -179,6 +216,8 @@ module held_reset_tb;
     .dst_pulse   (local_dst_pulse),
     .dst_data    (local_dst_data),
     .mask        (local_mask),
+    .dst_reset_n (1'b1),
+    .action      (1'b0),
     .judging     (judging)
   );
 
@@ -191,6 +230,8 @@ module held_reset_tb;
     .dst_pulse   (result_dst_pulse),
     .dst_data    (result_dst_data),
     .mask        (result_mask),
+    .dst_reset_n (1'b1),
+    .action      (1'b0),
     .judging     (judging)
   );
 
@@ -203,7 +244,37 @@ module held_reset_tb;
     .dst_pulse   (snapshot_dst_pulse),
     .dst_data    (snapshot_dst_data),
     .mask        (snapshot_mask),
+    .dst_reset_n (1'b1),
+    .action      (1'b0),
     .judging     (judging)
+  );
+
+  held_monitor #(.INDEX(CONFIGURATION), .WIDTH(34), .REPEATED(1'b1)) u_configuration_monitor (
+    .src_clk     (pclk),
+    .dst_clk     (core_clk),
+    .src_reset_n (configuration_src_reset_n),
+    .request     (configuration_request),
+    .held        (configuration_held),
+    .dst_pulse   (configuration_dst_pulse),
+    .dst_data    (configuration_dst_data),
+    .mask        (configuration_mask),
+    .dst_reset_n (configuration_dst_reset_n),
+    .action      (realign_action || arm_action),
+    .judging     (judging_repeated)
+  );
+
+  held_monitor #(.INDEX(OFFSET), .WIDTH(48), .REPEATED(1'b1)) u_offset_monitor (
+    .src_clk     (clk_tod),
+    .dst_clk     (core_clk),
+    .src_reset_n (offset_src_reset_n),
+    .request     (offset_request),
+    .held        (offset_held),
+    .dst_pulse   (offset_dst_pulse),
+    .dst_data    (offset_dst_data),
+    .mask        (offset_mask),
+    .dst_reset_n (offset_dst_reset_n),
+    .action      (jump_action),
+    .judging     (judging_repeated)
   );
 
   int errors = 0;
@@ -336,10 +407,11 @@ module held_reset_tb;
   // Clocks of the crossing under test and of its reset
   task automatic source_edges(input int count);
     repeat (count) begin
-      if (transfer == RESULT)
-        @(posedge clk_tod);
-      else
-        @(posedge core_clk);
+      case (transfer)
+        RESULT, OFFSET: @(posedge clk_tod);
+        CONFIGURATION: @(posedge pclk);
+        default: @(posedge core_clk);
+      endcase
     end
   endtask
 
@@ -350,8 +422,8 @@ module held_reset_tb;
       repeat (count) begin
         case (transfer)
           LOCAL: @(posedge clk_tod);
-          RESULT: @(posedge core_clk);
-          default: @(posedge pclk);
+          SNAPSHOT: @(posedge pclk);
+          default: @(posedge core_clk);
         endcase
       end
     end
@@ -361,7 +433,9 @@ module held_reset_tb;
     case (transfer)
       LOCAL: if (source_side) rst_core_n = level; else rst_tod_n = level;
       RESULT: if (source_side) rst_tod_n = level; else rst_core_n = level;
-      default: if (source_side) rst_core_n = level; else presetn = level;
+      SNAPSHOT: if (source_side) rst_core_n = level; else presetn = level;
+      CONFIGURATION: if (source_side) presetn = level; else rst_core_n = level;
+      default: if (source_side) rst_tod_n = level; else rst_core_n = level;
     endcase
   endtask
 
@@ -369,7 +443,9 @@ module held_reset_tb;
     case (transfer)
       LOCAL: return u_local_monitor.loads;
       RESULT: return u_result_monitor.loads;
-      default: return u_snapshot_monitor.loads;
+      SNAPSHOT: return u_snapshot_monitor.loads;
+      CONFIGURATION: return u_configuration_monitor.loads;
+      default: return u_offset_monitor.loads;
     endcase
   endfunction
 
@@ -377,7 +453,9 @@ module held_reset_tb;
     case (transfer)
       LOCAL: return u_local_monitor.captures_of[load % 1024];
       RESULT: return u_result_monitor.captures_of[load % 1024];
-      default: return u_snapshot_monitor.captures_of[load % 1024];
+      SNAPSHOT: return u_snapshot_monitor.captures_of[load % 1024];
+      CONFIGURATION: return u_configuration_monitor.captures_of[load % 1024];
+      default: return u_offset_monitor.captures_of[load % 1024];
     endcase
   endfunction
 
@@ -385,7 +463,9 @@ module held_reset_tb;
     case (transfer)
       LOCAL: return u_local_monitor.load_time;
       RESULT: return u_result_monitor.load_time;
-      default: return u_snapshot_monitor.load_time;
+      SNAPSHOT: return u_snapshot_monitor.load_time;
+      CONFIGURATION: return u_configuration_monitor.load_time;
+      default: return u_offset_monitor.load_time;
     endcase
   endfunction
 
@@ -393,16 +473,19 @@ module held_reset_tb;
     case (transfer)
       LOCAL: return u_local_monitor.failures;
       RESULT: return u_result_monitor.failures;
-      default: return u_snapshot_monitor.failures;
+      SNAPSHOT: return u_snapshot_monitor.failures;
+      CONFIGURATION: return u_configuration_monitor.failures;
+      default: return u_offset_monitor.failures;
     endcase
   endfunction
 
   function automatic int monitor_failures();
-    return u_local_monitor.failures + u_result_monitor.failures + u_snapshot_monitor.failures;
+    return u_local_monitor.failures + u_result_monitor.failures + u_snapshot_monitor.failures
+           + u_configuration_monitor.failures + u_offset_monitor.failures;
   endfunction
 
   // Start a transfer and wait for its request, sending the overhead blocks
-  // again if the unit was not ready for them
+  // or the time-of-day jump again if the unit was not ready for them
   bit load_seen;
 
   int tested_load;
@@ -414,9 +497,13 @@ module held_reset_tb;
     loads_before = loads();
     load_seen = 0;
     for (int attempt = 0; attempt < TRIES && !load_seen; attempt++) begin
-      if (attempt > 0)
+      if (attempt > 0 && transfer == OFFSET)
+        note($sformatf("%s: no request yet, time of day jumped again", transfer_name));
+      else if (attempt > 0)
         note($sformatf("%s: no request yet, overhead blocks sent again", transfer_name));
-      if (transfer != SNAPSHOT)
+      if (transfer == OFFSET)
+        jump_wanted = 1;
+      else if (transfer != SNAPSHOT && transfer != CONFIGURATION)
         overhead_wanted = 1;
       deadline = $realtime + RETRY_NS;
       while (!load_seen && $realtime < deadline) begin
@@ -433,6 +520,7 @@ module held_reset_tb;
 
   // Source edges from the request to the capture, for the sweep's length
   int capture_cycles;
+  int cycle_edges;
 
   task automatic measure_transfer();
     realtime deadline;
@@ -449,6 +537,154 @@ module held_reset_tb;
     else
       note($sformatf("%s: taken within %0d edges of the reset's clock after the request", transfer_name,
                      capture_cycles));
+
+    // Count on to the next request of the configuration, which is sent over
+    // and over
+    cycle_edges = capture_cycles;
+    if (transfer == CONFIGURATION) begin
+      while (loads() == tested_load && $realtime < deadline) begin
+        reset_clock_edges(1);
+        #0.2;
+        cycle_edges++;
+      end
+      note($sformatf("%s: next request within %0d edges of the reset's clock", transfer_name, cycle_edges));
+    end
+  endtask
+
+  // Drive one APB transfer, each phase just after a pclk edge
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] value);
+    @(posedge pclk);
+    #0.1;
+    paddr = address;
+    pwrite = write;
+    pwdata = data;
+    pstrb = write ? 4'hF : 4'h0;
+    psel = 1'b1;
+    penable = 1'b0;
+    @(posedge pclk);
+    #0.1;
+    penable = 1'b1;
+    @(negedge pclk);
+    while (pready !== 1'b1)
+      @(negedge pclk);
+    value = prdata;
+    @(posedge pclk);
+    #0.1;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    pstrb = 4'h0;
+  endtask
+
+  // Wait until ERR_INJECT.ARM reads 0, so that an arm is accepted
+  task automatic wait_arm_done();
+    logic [31:0] value;
+    realtime deadline;
+    deadline = $realtime + ARM_WAIT_NS;
+    apb_access(1'b0, 12'h010, 32'd0, value);
+    while (value[31] !== 1'b0 && $realtime < deadline)
+      apb_access(1'b0, 12'h010, 32'd0, value);
+    if (value[31] !== 1'b0)
+      fail($sformatf("configuration: ERR_INJECT reads %h after %0.0f ns", value, ARM_WAIT_NS));
+  endtask
+
+  // Name the configuration registers written
+  function automatic logic [11:0] register_address(input int choice);
+    case (choice)
+      0: return 12'h004;
+      1: return 12'h008;
+      2: return 12'h00C;
+      default: return 12'h010;
+    endcase
+  endfunction
+
+  function automatic string register_name(input int choice);
+    case (choice)
+      0: return "CONTROL";
+      1: return "RELEASE_DELAY";
+      2: return "LEAD";
+      default: return "ERR_INJECT";
+    endcase
+  endfunction
+
+  // Count the writes and the actions on them
+  int realign_writes = 0;
+  int arm_writes = 0;
+  int realign_actions = 0;
+  int arm_actions = 0;
+  logic [9:0] delay_written = 10'd48;
+  logic [5:0] lead_written = 6'd32;
+
+  always @(posedge core_clk) begin
+    #0.1;
+    if (judging_repeated) begin
+      if (realign_action === 1'b1)
+        realign_actions++;
+      if (arm_action === 1'b1)
+        arm_actions++;
+    end
+  end
+
+  // Write one configuration register near the end of rst_core_n
+  // The registers take turns, and the write moves from four pclk cycles
+  // before the end of the reset to two after it.
+  task automatic write_near_reset_end(input int index);
+    int choice;
+    int shift;
+    logic [31:0] data;
+    logic [31:0] value;
+    realtime reset_end;
+    choice = index % 4;
+    shift = (index % 7) - 4;
+    case (choice)
+      0: data = 32'h0000_0003;
+      1: begin
+        delay_written = (delay_written == 10'd48) ? 10'd47 : 10'd48;
+        data = {22'd0, delay_written};
+      end
+      2: begin
+        lead_written = (lead_written == 6'd32) ? 6'd31 : 6'd32;
+        data = {26'd0, lead_written};
+      end
+      default: data = 32'h8000_0000;
+    endcase
+    reset_end = $realtime + RESET_NS;
+    #(RESET_NS + 10.0 * shift - 25.0);
+    apb_access(1'b1, register_address(choice), data, value);
+    if (choice == 0)
+      realign_writes++;
+    if (choice == 3)
+      arm_writes++;
+    note($sformatf("configuration: %s written with %h at %0.1f ns from the end of rst_core_n", register_name(choice),
+                   data, $realtime - 0.1 - reset_end));
+  endtask
+
+  // Check that each REALIGN and ARM write acted once and the last values
+  // written arrived
+  task automatic check_configuration(input int offset);
+    logic [33:0] fields;
+    logic [33:0] wanted;
+    if (realign_actions != realign_writes)
+      fail($sformatf("configuration: offset %0d: REALIGN written %0d times, %0d realign actions", offset,
+                     realign_writes, realign_actions));
+    if (arm_actions != arm_writes)
+      fail($sformatf("configuration: offset %0d: ARM written %0d times, %0d arm actions", offset, arm_writes,
+                     arm_actions));
+    realign_actions = 0;
+    arm_actions = 0;
+    realign_writes = 0;
+    arm_writes = 0;
+    fields = 34'd0;
+    fields[29:14] = '1;
+    fields = fields & configuration_mask;
+    wanted = 34'd0;
+    wanted[29:20] = delay_written;
+    wanted[19:14] = lead_written;
+    if (((configuration_dst_data ^ wanted) & fields) !== 34'd0)
+      fail($sformatf("configuration: offset %0d: clk_core holds RELEASE_DELAY %0d and LEAD %0d, written %0d and %0d",
+                     offset, configuration_dst_data[29:20], configuration_dst_data[19:14], delay_written,
+                     lead_written));
   endtask
 
   // Sweep the reset over the transfer
@@ -457,8 +693,11 @@ module held_reset_tb;
   int swept = 0;
   string reset_name;
 
+  bit writing = 0;
+
   initial begin
     int failures_before;
+    int errors_before;
     void'($value$plusargs("transfer=%s", transfer_name));
     void'($value$plusargs("side=%s", side_name));
     void'($value$plusargs("mode=%s", mode_name));
@@ -474,17 +713,24 @@ module held_reset_tb;
       transfer = RESULT;
     end else if (transfer_name == "snapshot") begin
       transfer = SNAPSHOT;
+    end else if (transfer_name == "configuration") begin
+      transfer = CONFIGURATION;
+    end else if (transfer_name == "offset") begin
+      transfer = OFFSET;
     end else begin
       fail($sformatf("unknown transfer %s", transfer_name));
       $finish;
     end
     source_side = side_name == "source";
+    writing = transfer == CONFIGURATION && !source_side;
     mode_b = mode_name == "b";
     rate_sel = mode_b;
     case (transfer)
       LOCAL: reset_name = source_side ? "rst_core_n" : "rst_tod_n";
       RESULT: reset_name = source_side ? "rst_tod_n" : "rst_core_n";
-      default: reset_name = source_side ? "rst_core_n" : "presetn";
+      SNAPSHOT: reset_name = source_side ? "rst_core_n" : "presetn";
+      CONFIGURATION: reset_name = source_side ? "presetn" : "rst_core_n";
+      default: reset_name = source_side ? "rst_tod_n" : "rst_core_n";
     endcase
     note($sformatf("held_reset: %s crossing, %s reset alone (%s), mode %s", transfer_name, side_name,
                    reset_name, mode_name));
@@ -500,25 +746,45 @@ module held_reset_tb;
     #settle_ns;
     judging = 1'b1;
     measure_transfer();
-    if (last_offset < 0)
-      last_offset = capture_cycles + after_capture;
+    if (last_offset < 0) begin
+      if (transfer == OFFSET && !source_side)
+        last_offset = capture_cycles + offset_after_capture;
+      else if (transfer == CONFIGURATION && cycle_edges > capture_cycles + after_capture)
+        last_offset = cycle_edges;
+      else
+        last_offset = capture_cycles + after_capture;
+    end
     note($sformatf("held_reset: sweeping %s from %0d to %0d edges after the request, in steps of %0d", reset_name,
                    first_offset, last_offset, stride));
 
     for (int offset = first_offset; offset <= last_offset; offset += stride) begin
       failures_before = crossing_failures();
+      errors_before = errors;
+      if (writing && (offset % 4) == 3)
+        wait_arm_done();
       next_load();
       if (!load_seen)
         break;
       reset_clock_edges(offset);
       #0.1;
       set_reset(1'b0);
-      #RESET_NS;
-      set_reset(1'b1);
+      fork
+        begin
+          #RESET_NS;
+          set_reset(1'b1);
+        end
+        if (writing)
+          write_near_reset_end(offset);
+      join
       #settle_ns;
       swept++;
-      if (crossing_failures() > failures_before) begin
-        note($sformatf("offset %0d: FAIL, the destination took a word that was not held", offset));
+      if (transfer == CONFIGURATION)
+        check_configuration(offset);
+      if (crossing_failures() > failures_before || (transfer >= CONFIGURATION && errors > errors_before)) begin
+        if (transfer >= CONFIGURATION)
+          note($sformatf("offset %0d: FAIL, see the errors above", offset));
+        else
+          note($sformatf("offset %0d: FAIL, the destination took a word that was not held", offset));
       end else if (captures_of(tested_load) > 0) begin
         intact++;
         note($sformatf("offset %0d: the held word arrived intact", offset));

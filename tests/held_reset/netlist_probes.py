@@ -6,12 +6,22 @@ import sys
 
 # Synthesis names every flip-flop after the register that it holds, so the
 # crossing registers keep their RTL names. The source resets are the
-# register copy of the core reset beside each unit and, for clk_tod, the
-# last stage of its reset synchronizer, whose QN pin is the reset itself.
+# register copy of the core reset beside each unit and, for clk_tod and
+# pclk, the last stage of the reset synchronizer, whose QN pin is the reset
+# itself. The repeated crossings also need their destination reset.
 CROSSINGS = [
-    ("local", "u_align_ctrl.u_local", 62, "align_rst_n", False),
-    ("result", "u_align_ctrl.u_result", 104, "u_clock_reset.u_reset_tod.u_stage3", True),
-    ("snapshot", "u_apb_regs.u_snapshot", 408, "apb_core_rst_n", False),
+    ("local", "u_align_ctrl.u_local", 62, "align_rst_n", False, None),
+    ("result", "u_align_ctrl.u_result", 104, "u_clock_reset.u_reset_tod.u_stage3", True, None),
+    ("snapshot", "u_apb_regs.u_snapshot", 408, "apb_core_rst_n", False, None),
+    ("configuration", "u_apb_regs.u_config", 34, "u_clock_reset.u_reset_apb.u_stage3", True, "apb_core_rst_n"),
+    ("offset", "u_tod_sync.u_reload", 48, "u_clock_reset.u_reset_tod.u_stage3", True, "tod_core_rst_n"),
+]
+
+# Registers that act on a new configuration or offset
+ACTIONS = [
+    ("realign_action", "u_apb_regs.realign"),
+    ("arm_action", "u_apb_regs.inject_arm"),
+    ("jump_action", "u_tod_sync.tod_jump"),
 ]
 
 
@@ -45,11 +55,16 @@ def main():
     cells = read_cells(netlist)
     print(f"netlist_probes: {len(cells)} flip-flops and latches in {netlist}")
     lines = ["// Held-data crossing registers in the netlist", ""]
-    for label, instance, width, reset, reset_is_pin in CROSSINGS:
+    for label, instance, width, reset, reset_is_pin, destination_reset in CROSSINGS:
         if reset not in cells:
             sys.exit(f"netlist_probes: the source reset {reset} of {instance} is not in {netlist}")
         reset_value = f"{reference(reset)}.QN" if reset_is_pin else register(cells, reset)
         lines.append(f"assign {label}_src_reset_n = {reset_value};")
+        if destination_reset is not None:
+            value = register(cells, destination_reset)
+            if value is None:
+                sys.exit(f"netlist_probes: the destination reset {destination_reset} of {instance} is not in {netlist}")
+            lines.append(f"assign {label}_dst_reset_n = {value};")
         for single in ("request", "dst_pulse"):
             value = register(cells, f"{instance}.{single}")
             if value is None:
@@ -77,6 +92,12 @@ def main():
         kept = width - len(left_out)
         print(f"netlist_probes: {instance}: {kept} of {width} bits kept on both sides"
               + (f", bits {left_out} left out" if left_out else ""))
+    for label, name in ACTIONS:
+        value = register(cells, name)
+        if value is None:
+            sys.exit(f"netlist_probes: {name} is not in {netlist}")
+        lines.append(f"assign {label} = {value};")
+    lines.append("")
     with open(out_path, "w") as out:
         out.write("\n".join(lines))
     print(f"netlist_probes: {out_path} written")

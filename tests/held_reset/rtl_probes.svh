@@ -20,3 +20,23 @@ assign snapshot_held = dut.u_apb_regs.u_snapshot.held;
 assign snapshot_dst_pulse = dut.u_apb_regs.u_snapshot.dst_pulse;
 assign snapshot_dst_data = dut.u_apb_regs.u_snapshot.dst_data;
 assign snapshot_mask = '1;
+
+assign configuration_src_reset_n = dut.u_apb_regs.u_config.src_rst_n;
+assign configuration_request = dut.u_apb_regs.u_config.request;
+assign configuration_held = dut.u_apb_regs.u_config.held;
+assign configuration_dst_pulse = dut.u_apb_regs.u_config.dst_pulse;
+assign configuration_dst_data = dut.u_apb_regs.u_config.dst_data;
+assign configuration_mask = '1;
+assign configuration_dst_reset_n = dut.u_apb_regs.u_config.dst_rst_n;
+
+assign offset_src_reset_n = dut.u_tod_sync.u_reload.src_rst_n;
+assign offset_request = dut.u_tod_sync.u_reload.request;
+assign offset_held = dut.u_tod_sync.u_reload.held;
+assign offset_dst_pulse = dut.u_tod_sync.u_reload.dst_pulse;
+assign offset_dst_data = dut.u_tod_sync.u_reload.dst_data;
+assign offset_mask = '1;
+assign offset_dst_reset_n = dut.u_tod_sync.u_reload.dst_rst_n;
+
+assign realign_action = dut.u_apb_regs.realign;
+assign arm_action = dut.u_apb_regs.inject_arm;
+assign jump_action = dut.u_tod_sync.tod_jump;

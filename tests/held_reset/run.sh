@@ -18,8 +18,21 @@ else
   CHUNKS=${CHUNKS:-1}
   TIMEOUT=${TIMEOUT:-300}
 fi
-CASES=${CASES:-"local_source local_destination result_source result_destination snapshot_source
-  snapshot_destination"}
+BLOCK_CASES="local_source local_destination result_source result_destination snapshot_source
+  snapshot_destination configuration_source configuration_destination offset_source offset_destination"
+if [ -n "$NETLIST" ]; then
+  CASES=${CASES:-$BLOCK_CASES}
+else
+  CASES=${CASES:-"$BLOCK_CASES held_data_sync"}
+fi
+UNIT=0
+if [[ " $(echo $CASES) " == *" held_data_sync "* ]]; then
+  UNIT=1
+  if [ -n "$NETLIST" ]; then
+    echo "held_reset: FAIL, held_data_sync runs on the RTL only"
+    exit 1
+  fi
+fi
 mkdir -p "$BUILD"
 SUMMARY=$BUILD/summary.txt
 
@@ -73,6 +86,35 @@ else
   SIM=(vvp -n "$BUILD/held_reset.vvp")
 fi
 
+# Run the crossing module alone under a destination reset swept over the
+# source cycle, on the RTL only
+failed=0
+rm -f "$BUILD"/*.summary
+if [ $UNIT -eq 1 ]; then
+  echo "held_reset: building and running held_data_sync alone"
+  start=$SECONDS
+  verdict=PASS
+  rm -f "$BUILD/held_data_sync.log"
+  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module held_data_sync_tb \
+      -Mdir "$BUILD/unit_obj" -o held_data_sync_sim tests/two_unit/kit_cells.sv "$RTL_ROOT/rtl/sync_cell.sv" \
+      "$RTL_ROOT/rtl/clock_gate.sv" "$RTL_ROOT/rtl/held_data_sync.sv" tests/held_reset/held_data_sync_tb.sv \
+      > "$BUILD/unit_build.log" 2>&1; then
+    grep -i error "$BUILD/unit_build.log" | head -20
+    verdict="FAIL, the bench did not build"
+  else
+    timeout "$TIMEOUT" "$BUILD/unit_obj/held_data_sync_sim" > "$BUILD/held_data_sync.log" 2>&1
+    [ $? -eq 124 ] && verdict="FAIL, timed out"
+    grep -q "^held_data_sync: PASS$" "$BUILD/held_data_sync.log" || verdict=${verdict/PASS/FAIL}
+    grep -E "ERROR" "$BUILD/held_data_sync.log" | head -3
+  fi
+  echo "held_reset: held_data_sync: $verdict after $((SECONDS - start)) s"
+  {
+    echo "case held_data_sync: $verdict after $((SECONDS - start)) s"
+    grep '^RESULT' "$BUILD/held_data_sync.log" 2>/dev/null
+  } > "$BUILD/held_data_sync.summary"
+  [ "$verdict" = PASS ] || failed=1
+fi
+
 # Run one part of a case and keep its log
 run_part() {
   local name=$1
@@ -96,11 +138,10 @@ run_part() {
 }
 
 # Run up to JOBS parts at once
-failed=0
 running=0
-rm -f "$BUILD"/*.summary
 for mode in $MODES; do
   for name in $CASES; do
+    [ "$name" = held_data_sync ] && continue
     for part in $(seq 0 $((CHUNKS - 1))); do
       if [ $running -ge "$JOBS" ]; then
         wait -n || failed=1
