@@ -342,8 +342,7 @@ Registers
 Registers are 32 bits wide at word addresses. Reserved bits read 0 and are
 ignored on writes. Counters are 16 bits, saturate at 16'hFFFF, and are cleared
 only by ``rst_core_n`` (they live in the clk_core domain). Counter and status
-values are snapshots, renewed continuously from the clk_core and clk_tod
-domains. A snapshot is at most 2 us old in mode B and always consistent across
+values are snapshots, renewed continuously from the clk_core domain. A snapshot is at most 2 us old in mode B and always consistent across
 all counters, so the difference between two reads is exact.
 
 .. list-table:: Register map
@@ -505,7 +504,7 @@ Concurrent requests
 - A clearing write to ``IRQ_STATUS`` and an event on the same bit: the event
   wins.
 - A write to a configuration register while an earlier value is still on its
-  way to the clk_core or clk_tod domain: the last value written is delivered;
+  way to the clk_core domain: the last value written is delivered;
   intermediate values may never take effect.
 - ``CONTROL.REALIGN`` and an overhead release in the same core cycle: the
   alignment is dropped and the release does not happen.
@@ -552,7 +551,7 @@ pclk cycles, 50 clk_tod or clk_prx cycles and 100 core cycles in mode B.
        Alignment is kept.
    * - ``presetn``
      - APB registers return to their reset values, which then reach the clk_core
-       and clk_tod domains within 2 us. Counters are not cleared. In the first pclk
+       domain within 2 us. Counters are not cleared. In the first pclk
        cycle after the synchronizer releases, the counter, ``STATUS``, ``EPOCH_LO``,
        ``EPOCH_HI`` and ``FILL_LEVEL`` registers read 0, and from the next cycle
        they read the held snapshot. ``pready`` is 0 during the reset.
