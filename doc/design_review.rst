@@ -357,8 +357,9 @@ The gating plan was reviewed in the same way before its RTL was written.
        whether the destination takes it.
      - ``make held-reset`` (RTL, modes A and B) and ``make held-reset-netlist``
        (synthesized and routed netlists, mode A): each reset alone for 160 ns in every cycle
-       of the local timestamp, epoch and snapshot transfers, every word taken
-       equal to the word held. ``make held-reset-release-1.0`` shows release 1.0
+       of the local timestamp, epoch, snapshot, configuration and time-of-day offset
+       transfers, every word taken equal to the word held, and the configuration and
+       offset taken as a repeat after a destination reset. ``make held-reset-release-1.0`` shows release 1.0
        failing every source case (``tests/held_reset/README.rst``). The valid flag
        is read unsynchronized in the capture cycle, which these zero-delay runs
        cannot judge (open item in the README).
