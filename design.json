@@ -102,9 +102,9 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=mode_b",
-      "+test=skew_a",
-      "+test=ppm_plus",
+      "+test=mode_b,peer_pair",
+      "+test=skew_a,anchor_lost,release_max",
+      "+test=ppm_plus,tod_wrap",
       "+test=ppm_minus",
       "+test=crc",
       "+test=secded",
