@@ -102,13 +102,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=mode_b",
-      "+test=skew_a +then=fill_peak",
-      "+test=ppm_plus",
-      "+test=ppm_minus",
-      "+test=crc +then=crc_pairs",
-      "+test=secded +then=inject_arm",
-      "+test=tod_jump",
+      "+test=mode_b,peer_pair",
+      "+test=skew_a,fill_peak",
+      "+test=ppm_plus,tod_wrap",
+      "+test=ppm_minus,anchor_lost",
+      "+test=crc,crc_pairs",
+      "+test=secded,inject_arm",
+      "+test=tod_jump,release_max",
       "+test=reset_each",
       "+test=reset_core",
       "+test=reset_all",

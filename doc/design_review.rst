@@ -29,7 +29,7 @@ First review
        PHY, re-anchored to the exchanged epoch at every overhead position, with a lead
        so that the egress only pauses (specification, Release and Fill levels).
      - model release simulation over many positions at +-100 ppm with gaps; bench runs
-       ``test=ppm_plus`` and ``test=ppm_minus``; passed
+       ``test=ppm_plus,tod_wrap`` and ``test=ppm_minus,anchor_lost``; passed
    * - DR-2
      - high
      - Lockstep reads with odd-only slots and staging used as prefetch push the read path
@@ -69,7 +69,8 @@ First review
      - A free-running count crosses as Gray code and never jumps; jumps and the first
        value after ``rst_tod_n`` move an offset sent by handshake, and the core drops its
        timestamps and alignment meanwhile.
-     - bench run ``test=tod_jump`` (forward, backward, ``rst_tod_n`` alone); passed
+     - bench run ``test=tod_jump,release_max`` (forward, backward, ``rst_tod_n`` alone);
+       passed
    * - DR-7
      - high
      - ``rst_prx_n`` alone leaves stale words in the peer FIFO and a full flag at the writer.
@@ -142,7 +143,8 @@ Second review
        release rule, so that unit either waits and overflows or runs 12.8 ns early.
      - Such a position is released by the written-block rule with no lead (``F0``), flagged
        in ``NO_EPOCH`` and counted; a late epoch is dropped by its tag.
-     - bench runs ``test=reset_each``, ``test=crc`` and ``test=mode_b``; passed
+     - bench runs ``test=reset_each``, ``test=crc,crc_pairs`` and ``test=mode_b,peer_pair``;
+       passed
    * - DR-14
      - medium
      - ``rst_core_n`` clearing both mux enables stops clk_core, so the egress registers keep
@@ -190,7 +192,7 @@ over many positions and showed four more faults, which changed the plan.
        and a lead capped at 20 blocks cannot cover one gap plus a tick plus drift.
      - ``LEAD`` is 6 bits with a reset value of 32 blocks, with no cap.
      - model release simulation with gaps (no late drop at ``LEAD`` 32); bench runs
-       ``test=ppm_plus`` and ``test=ppm_minus``; passed
+       ``test=ppm_plus,tod_wrap`` and ``test=ppm_minus,anchor_lost``; passed
    * - DR-18
      - high
      - The stand-in release for a position without an epoch, by written blocks, could
@@ -198,7 +200,8 @@ over many positions and showed four more faults, which changed the plan.
        28 ns apart, and in mode B the error carried into later positions.
      - The stand-in is the previous epoch plus 4,092 ticks, the same in both units, and
        an epoch arriving after it is dropped by its tag.
-     - bench runs ``test=crc``, ``test=mode_b`` and ``test=reset_each``; passed
+     - bench runs ``test=crc,crc_pairs``, ``test=mode_b,peer_pair`` and ``test=reset_each``;
+       passed
    * - DR-19
      - medium
      - In mode A at 500 ns of skew and ``RELEASE_DELAY`` of 48, a marker gap just ahead of
