@@ -284,9 +284,7 @@ Before alignment, and while ``CONTROL.ENABLE`` is 0, every ``egrN_valid`` is
 For each overhead position the unit timestamps the overhead block of each PHY
 in clk_tod ticks, sends the latest of the four to the sister chip, and takes
 the later of its own and the sister's latest as the position's epoch ``E``.
-Times are compared modulo 2^48, so alignment goes on through the wrap of
-``tod_count`` from 2^48 - 1 to 0. The overhead block of that position then
-leaves all four PHYs in the same core cycle, as block 0 of that cycle with
+The overhead block of that position then leaves all four PHYs in the same core cycle, as block 0 of that cycle with
 ``egrN_valid`` = 01. The three cycles after it carry no block
 (``egrN_valid`` = 00) on any PHY, and five at the first alignment after a
 reset or a drop. That first alignment always needs an epoch, so a unit whose
@@ -300,6 +298,8 @@ The exact figure depends on the phase of clk_core and is the same in both
 units of a group. An overhead block whose release cycle comes before the
 egress has released all blocks ahead of it is not released, and the alignment
 is dropped.
+Times are compared modulo 2^48, so alignment goes on through the wrap of
+``tod_count`` from 2^48 - 1 to 0.
 
 Between overhead positions the PHYs leave in lockstep: in every core cycle all
 four ``egrN_valid`` are equal, and the blocks in one cycle have the same index
