@@ -217,6 +217,13 @@ scheme = "qualified"
 from = ["u_apb_regs.u_config.held", "u_apb_regs.u_config.held_valid"]
 reason = "the configuration word is held in pclk until the acknowledge returns, and clk_core captures it, with the flag that marks it loaded since presetn, only on the synchronized request edge"
 
+# Destination resets back into the source of each repeated transfer
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb_core_rst_n", "tod_core_rst_n", "u_clock_reset.u_reset_apb.u_stage3"]
+to = ["u_apb_regs.u_config.gen_reset_wait.u_destination_reset_sync.meta", "u_tod_sync.u_reload.gen_reset_wait.u_destination_reset_sync.meta", "u_apb_regs.u_snapshot.gen_reset_wait.u_destination_reset_sync.meta"]
+reason = "the source of each repeated held-data transfer sees its destination's reset through a two-flop synchronizer and stays busy while it sees it, so no word loads during that reset"
+
 # Status and counter snapshot into pclk
 [[crossing]]
 scheme = "synchroniser"
@@ -236,10 +243,22 @@ to = ["u_clock_reset.u_enable_a", "u_clock_reset.u_enable_b"]
 reason = "rst_core_n clears the enable of the side that rate_sel does not select, asynchronously, so that a stopped PLL cannot hold the mux. rate_sel must stay stable through the reset, as the interface requires, so at the release that side's synchronized rate_sel already holds the enable flip-flop's D at the cleared value and the release changes nothing."
 
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_clock_reset.u_rate_a_meta", "u_clock_reset.u_rate_a_sync", "u_clock_reset.u_other_a_meta", "u_clock_reset.u_other_a_sync", "u_clock_reset.u_rate_b_meta", "u_clock_reset.u_rate_b_sync", "u_clock_reset.u_other_b_meta", "u_clock_reset.u_other_b_sync"]
+reason = "the same clear also sets both stages of the deselected side's rate_sel synchronizer and of its synchronizer of the other side's enable to the values that hold the side off, so that a PLL that stopped early and restarts after the reset does not pass the mux. With rate_sel stable through the reset, each cleared stage's D already equals its cleared value at the release (the synchronized rate_sel deselects the side and the other side's enable is on), so the release changes nothing."
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["rate_sel"]
 to = ["u_clock_reset.u_rate_a_meta", "u_clock_reset.u_rate_b_meta", "u_align_ctrl.u_rate_sync.meta"]
 reason = "rate_sel passes a two-flop synchronizer in each PLL domain and one in clk_core"
+
+[[crossing]]
+scheme = "other"
+from = ["rate_sel"]
+to = ["u_clock_reset.u_rate_a_meta", "u_clock_reset.u_rate_a_sync", "u_clock_reset.u_other_a_meta", "u_clock_reset.u_other_a_sync", "u_clock_reset.u_rate_b_meta", "u_clock_reset.u_rate_b_sync", "u_clock_reset.u_other_b_meta", "u_clock_reset.u_other_b_sync"]
+reason = "rate_sel also selects which side the reset clears, so it reaches the set and reset pins of these synchronizer stages through the clear, and it must stay stable through the reset"
 
 [[crossing]]
 scheme = "synchroniser"
