@@ -56,7 +56,7 @@ First review
        No flow step groups or places their flip-flops.
      - ``signoff run --early`` on every mode's SDC in CI, passed; Gray bus skew script on
        the routed layout, passed (154.1 ps on release 1.0's layout 2c, 130.9 ps on
-       release 1.1's layout 1.1c)
+       release 1.1's layout 1.1c, 171.5 ps on layout 1.2a)
    * - DR-5
      - high
      - Two payload SRAMs stacked need 180 um of height, more than the core has.
@@ -135,8 +135,8 @@ Second review
      - ``ptx_data`` and ``ptx_valid`` are timed against the ``clk_ptx`` output as a
        generated clock, to change 0 to 1.28 ns after its edge at the pins.
      - ``signoff run --early`` (port budgets), passed; routed hold at the ``ptx_*``
-       pins in ``signoff`` slack, passed on both releases (data changes 89.3 ps after
-       the ``clk_ptx`` edge at FF on layout 1.1c, integration notes)
+       pins in ``signoff`` slack, passed on both releases and layout 1.2a (data changes
+       87.9 ps after the ``clk_ptx`` edge at FF on layout 1.2a, integration notes)
    * - DR-13
      - high
      - A position that gets no epoch in one unit (peer-link reset, failed CRC) has no
@@ -326,8 +326,8 @@ Layout
        writes the views, so the pin has one combinational arc from clk_tod, the same
        in every session.
      - ``signoff`` rebuilt in the clean-clone run of release 1.0
-       (``runs/clean_signoff.rst``) and on release 1.1's views (13 of 13, arc
-       included); ``make clock-insertion`` fails on a view without the arc
+       (``runs/clean_signoff.rst``) and on the views of release 1.1 and layout 1.2a
+       (13 of 13, arc included); ``make clock-insertion`` fails on a view without the arc
 
 Clock gating (release 1.1)
 --------------------------
@@ -375,4 +375,4 @@ The gating plan was reviewed in the same way before its RTL was written.
        with the same pin order on each edge. The die-area goal still bounds it.
      - the project's floorplan check in CI (250.3 x 179.0 um core at 53%) and
        ``signoff`` goals on layouts 1.1b and 1.1c, 46,677.7 um2 of die against
-       49,400 um2 (``runs/release_1_1.rst``)
+       49,400 um2 (``runs/release_1_1.rst``), and on layout 1.2a, 46,707.4 um2

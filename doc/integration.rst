@@ -21,9 +21,9 @@ Liberty view, an SDF file and the SDC of every mode and corner under
 .. note::
 
    Every figure on this page that comes from a layout names it. They are
-   from layout 1.1c of the run record *Release 1.1 layout* (flow ef93a04,
-   RTL ace9c0b), the layout of release 1.1, unless a figure names release
-   1.0's layout 2c of the run record *Closure, second round*. Take every
+   from layout 1.2a of the run record *Layout 1.2a* (RTL and flow cfc32dd),
+   unless a figure names release 1.0's layout 2c of the run record *Closure,
+   second round*. Take every
    timing figure from the views of the layout that you integrate.
 
 Clocks and modes
@@ -265,8 +265,8 @@ from the pin to its synchronizers, with no hold check. ``test_mode`` is a
 static pin, 1 only in scan test. In shift, ``scan_enable`` is bounded in the
 same way as those inputs (see `Scan`_).
 
-On layout 1.1c every port path met its budget in sign-off, and every
-clk_core port register was within 23.6 ps of the mean arrival at SS, against
+On layout 1.2a every port path met its budget in sign-off, and every
+clk_core port register was within 22.4 ps of the mean arrival at SS, against
 the 44.4 ps (5% of the period) that sign-off allows in mode_a (layout 2c:
 11.5 ps).
 
@@ -283,29 +283,29 @@ therefore fit in what the transmitter leaves of the window.
 
 .. Begin of the peer link table that scripts/clock_insertion.tcl writes
 
-.. list-table:: Peer link timing at the block's pins, layout 1.1c of runs/release_1_1.rst, flow ef93a04, worse of mode_a and mode_b
+.. list-table:: Peer link timing at the block's pins, layout 1.2a of runs/release_1_2.rst, flow cfc32dd, worse of mode_a and mode_b
    :header-rows: 1
 
    * - Figure
      - Value (ps)
      - From
    * - earliest data change after the ``clk_ptx`` edge
-     - 89.3
+     - 87.9
      - output hold slack at FF
    * - latest data change after the ``clk_ptx`` edge
-     - 382.9
-     - 1,280 ps less the output setup slack of 897.1 ps at SS
+     - 384.9
+     - 1,280 ps less the output setup slack of 895.1 ps at SS
    * - data may lag the forwarded clock by up to
-     - 897.1
+     - 895.1
      - the same setup slack
    * - data may lead the forwarded clock by up to
-     - 89.3
+     - 87.9
      - the same hold slack
    * - receiver setup slack beyond the window
-     - 1618.5
+     - 1619.1
      - input setup slack at SS
    * - receiver hold slack beyond the window
-     - 19.7
+     - 21.1
      - input hold slack at FF
 
 .. End of the peer link table that scripts/clock_insertion.tcl writes
@@ -371,10 +371,10 @@ Clock insertion delay
 You balance the chip's clocks against the block's trees. The clk_core tree
 starts at ``clk_pll_a``, ``clk_pll_b`` or ``clk_scan`` and passes both muxes
 and a hand-built trunk to 14 region taps. Its targets are at most 350 ps of
-insertion and 80 ps of skew at SS in mode_a and mode_b. On layout 1.1c the
-project's clock check read 328.6 ps of insertion in mode_a and 332.6 ps in
-mode_b, and 68.7 ps of skew, which spans the SRAM clock pins that are
-scheduled about 35 ps early. In release 1.1 some flip-flops sit below a
+insertion and 80 ps of skew at SS in mode_a and mode_b. On layout 1.2a the
+project's clock check read 344.2 ps of insertion in mode_a and 348.0 ps in
+mode_b, and 68.0 ps of skew, which spans the SRAM clock pins that are
+scheduled about 37 ps early. Some flip-flops sit below a
 clock gate in place of a leaf buffer, at the same depth of the tree, so the
 tables hold them like any other flip-flop.
 
@@ -404,7 +404,7 @@ SRAM clock pins
 
 .. Begin of the insertion tables that scripts/clock_insertion.tcl writes
 
-.. list-table:: clk_core insertion delay, rising edge, layout 1.1c of runs/release_1_1.rst, flow ef93a04
+.. list-table:: clk_core insertion delay, rising edge, layout 1.2a of runs/release_1_2.rst, flow cfc32dd
    :header-rows: 1
 
    * - Mode (clock port)
@@ -416,48 +416,48 @@ SRAM clock pins
      - SRAM clock pins (ps)
    * - ``mode_a`` (``clk_pll_a``)
      - SS
-     - 219.5 to 303.6
-     - 208.5 to 318.8
-     - 289.5
-     - 263.3
-     - 208.5 to 267.6
+     - 233.5 to 317.3
+     - 221.8 to 333.1
+     - 305.7
+     - 277.6
+     - 221.8 to 278.0
    * - ``mode_a`` (``clk_pll_a``)
      - FF
-     - 143.6 to 203.9
-     - 136.5 to 214.1
-     - 191.0
-     - 175.4
-     - 136.5 to 169.8
+     - 148.2 to 207.0
+     - 140.8 to 217.4
+     - 196.1
+     - 180.0
+     - 140.8 to 172.5
    * - ``mode_b`` (``clk_pll_b``)
      - SS
-     - 220.1 to 306.0
-     - 209.1 to 321.3
-     - 292.1
-     - 264.9
-     - 209.1 to 270.2
+     - 233.7 to 319.6
+     - 222.0 to 335.6
+     - 308.1
+     - 278.9
+     - 222.0 to 280.4
    * - ``mode_b`` (``clk_pll_b``)
      - FF
-     - 143.2 to 204.6
-     - 136.1 to 214.8
-     - 191.7
-     - 175.5
-     - 136.1 to 170.5
+     - 147.6 to 207.6
+     - 140.3 to 218.0
+     - 196.7
+     - 180.0
+     - 140.3 to 173.1
    * - ``shift`` (``clk_scan``)
      - SS
-     - 198.4 to 279.8
-     - 188.4 to 293.8
-     - 264.6
-     - 240.9
-     - 188.4 to 242.7
+     - 204.7 to 283.8
+     - 194.5 to 298.0
+     - 270.6
+     - 246.5
+     - 194.5 to 242.8
    * - ``shift`` (``clk_scan``)
      - FF
-     - 131.0 to 191.3
-     - 124.5 to 200.9
-     - 177.7
-     - 162.8
-     - 124.5 to 156.6
+     - 132.6 to 189.6
+     - 126.0 to 199.0
+     - 177.8
+     - 163.4
+     - 126.0 to 154.1
 
-.. list-table:: Insertion delay of the other clocks, rising edge, mode_a, layout 1.1c of runs/release_1_1.rst, flow ef93a04
+.. list-table:: Insertion delay of the other clocks, rising edge, mode_a, layout 1.2a of runs/release_1_2.rst, flow cfc32dd
    :header-rows: 1
 
    * - Clock port
@@ -467,43 +467,43 @@ SRAM clock pins
      - Budget reference (ps)
    * - ``clk_tod``
      - SS
-     - 113.5 to 142.2
-     - 107.8 to 149.3
-     - 127.0
+     - 114.1 to 145.1
+     - 108.4 to 152.4
+     - 130.6
    * - ``clk_tod``
      - FF
-     - 79.0 to 100.3
-     - 75.1 to 105.3
-     - 87.8
+     - 79.7 to 103.1
+     - 75.7 to 108.2
+     - 91.8
    * - ``clk_prx``
      - SS
-     - 58.9 to 89.7
-     - 55.9 to 94.2
-     - 79.7
+     - 54.1 to 87.9
+     - 51.4 to 92.3
+     - 74.9
    * - ``clk_prx``
      - FF
-     - 39.7 to 62.3
-     - 37.7 to 65.4
-     - 54.7
+     - 37.3 to 58.9
+     - 35.4 to 61.9
+     - 50.4
    * - ``pclk``
      - SS
-     - 82.2 to 113.8
-     - 78.1 to 119.5
-     - 97.9
+     - 81.2 to 113.4
+     - 77.1 to 119.0
+     - 101.0
    * - ``pclk``
      - FF
-     - 58.4 to 80.1
-     - 55.5 to 84.1
-     - 68.6
+     - 57.9 to 79.6
+     - 55.0 to 83.6
+     - 70.5
    * - ``clk_ptx`` (output, from ``clk_tod``)
      - SS
-     - 116.8 rising, 130.0 falling, with 4 fF
-     - 109.3 to 123.0 at the port driver
+     - 113.9 rising, 128.2 falling, with 4 fF
+     - 106.7 to 120.1 at the port driver
      -
    * - ``clk_ptx`` (output, from ``clk_tod``)
      - FF
-     - 71.5 rising, 76.1 falling, with 4 fF
-     - 66.6 to 75.0 at the port driver
+     - 71.1 rising, 76.2 falling, with 4 fF
+     - 66.3 to 74.7 at the port driver
      -
 
 .. End of the insertion tables that scripts/clock_insertion.tcl writes
@@ -525,25 +525,25 @@ time the peer link's transmit side against it. The arc is the same in every
 mode. Like the other output arcs, it holds the late delay without derates, as
 a table over the load on the pin:
 
-.. list-table:: ``clk_tod`` to ``clk_ptx`` in the views of layout 1.1c in ``handoff/``, with 4 fF on the pin
+.. list-table:: ``clk_tod`` to ``clk_ptx`` in the views of layout 1.2a in ``handoff/``, with 4 fF on the pin
    :header-rows: 1
 
    * - Corner
      - Rising (ps)
      - Falling (ps)
    * - SS
-     - 116.8
-     - 130.0
+     - 113.9
+     - 128.2
    * - FF
-     - 71.5
-     - 76.1
+     - 71.1
+     - 76.2
 
 ``flow/views.tcl`` writes the views with ``clk_ptx`` read as a plain output
 of clk_tod. With the generated clock of the constraints on that port, the
 timer relates the pin's arcs to ``clk_ptx`` itself, and their values changed
 from one session to the next. The views of release 1.0 were written before
 this change, with those arcs removed, so they give ``clk_ptx`` no arc. The
-views of release 1.1 in ``handoff/`` carry the arc, and the insertion table
+views of release 1.1 and of layout 1.2a carry the arc, and the insertion table
 above reads it at the 4 fF of the constraints. `Peer link`_ gives the data
 window that sign-off checks at the pins.
 
@@ -563,7 +563,7 @@ paths inside the block to read up to 6 ps worse in flat timing than in the
 block timed alone. The block must therefore leave 6 ps of hold slack on every
 path between its registers.
 
-Layout 1.1c does not leave it on 18 paths at FF. Sign-off read 2.2 ps of
+Layout 1.2a does not leave it on 8 paths at FF. Sign-off read 2.8 ps of
 hold slack at FF in every mode (release 1.0's layout 2c: 4.39 ps on four
 scan paths). The flow repairs hold to 10 ps after the tree and 12 ps on the
 global routes, and 15 ps more on the input ports, and routing used up most
@@ -573,7 +573,7 @@ is not sign-off's own extraction:
 
 .. Begin of the hold table that scripts/clock_insertion.tcl writes
 
-.. list-table:: Hold endpoints under 6 ps of slack, layout 1.1c of runs/release_1_1.rst, flow ef93a04
+.. list-table:: Hold endpoints under 6 ps of slack, layout 1.2a of runs/release_1_2.rst, flow cfc32dd
    :header-rows: 1
 
    * - Mode and corner
@@ -582,44 +582,45 @@ is not sign-off's own extraction:
      - Of them between registers
      - Worst between registers (ps)
    * - ``mode_a`` SS
-     - 22.05
+     - 24.26
      - 0
      - 0
      - none
    * - ``mode_a`` FF
-     - 2.25
-     - 18
-     - 18
-     - 2.25
+     - 2.77
+     - 8
+     - 5
+     - 2.77
    * - ``mode_b`` SS
-     - 20.10
+     - 24.26
      - 0
      - 0
      - none
    * - ``mode_b`` FF
-     - 2.25
-     - 18
-     - 18
-     - 2.25
+     - 2.77
+     - 8
+     - 5
+     - 2.77
    * - ``shift`` SS
-     - 23.59
+     - 24.26
      - 0
      - 0
      - none
    * - ``shift`` FF
-     - 2.25
-     - 18
-     - 18
-     - 2.25
+     - 2.77
+     - 8
+     - 5
+     - 2.77
 
 .. End of the hold table that scripts/clock_insertion.tcl writes
 
-On layout 1.1c, 11 of the 18 paths are scan paths into ``SI`` pins, the
-worst at 2.25 ps as in sign-off, and they matter in scan shift only. Seven
-are functional paths: three from PHY 1's ingress port register to its first
-stage (``u_lane1.u_ingress.port_block[112]`` to ``[114]``, 3.40 to 5.90 ps),
-and four into the address and write-data pins of the payload SRAMs of PHYs
-2 and 3 (5.35 to 5.83 ps). No port path is under the margin.
+On layout 1.2a, three of the 8 paths are scan paths into ``SI`` pins (4.83
+to 5.46 ps), which matter in scan shift only. Two are functional paths in
+PHY 1, from its first ingress stage to the second
+(``u_lane1.u_ingress.s1_block[115]``, 2.77 ps, as in sign-off) and from a
+gearbox slot to the word register (``u_lane1.u_write.g_slot[0].held[64]``,
+3.05 ps). Three run from the ``tod_count[46:44]`` pins to the board-count
+register (4.95 to 5.97 ps), so give those pins hold margin at the chip.
 
 Until a layout leaves the margin, flat timing can show hold misses on these
 paths. If you time the chip with the Liberty views instead, note that they
@@ -634,7 +635,7 @@ Supplies and IR drop
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
 north-south M7 straps across the whole core, 23 for each net on layout
-1.1c (24 on release 1.0's wider layout 2c), 0.544 um wide and 10.8 um
+1.2a (24 on release 1.0's wider layout 2c), 0.544 um wide and 10.8 um
 apart, with the VSS straps 0.672 um west of the VDD straps. The grid below uses M1 and M2 rails and M5 and M6 straps,
 with a grid over each SRAM that joins its M4 pins and extra M5 pairs in the
 pin channels. Signal and supply routing stay on M1 to M7, so only M8 and M9
@@ -644,14 +645,13 @@ The static IR drop inside the block is limited to 2% of the supply on each
 rail. It is computed with every M7 strap held at the supply along its whole
 length, at the power of the sustained workload at TT, counting 5 mW for each
 payload SRAM and 1.5 mW for each control SRAM (the specification's figures,
-so the result is an estimate). On layout 1.1c it was 1.02% (7.12 mV) on VDD
-and 1.05% (7.33 mV) on VSS at 101.93 mW, worst in PHY 1's ingress stages
-(layout 2c: 0.85% and 0.87%). The run record *Static IR drop in the pin channels* shows how the pin
+so the result is an estimate). On layout 1.2a it was 0.92% (6.42 mV) on VDD
+and 0.95% (6.67 mV) on VSS at 101.12 mW (layout 2c: 0.85% and 0.87%). The run record *Static IR drop in the pin channels* shows how the pin
 channels are fed.
 
 The block is held to 2% alone, and the chip's own drop down to the M7 straps
 adds to it, so the chip's limit must be shared between your grid and the
-block. With a chip limit of 2% per rail, layout 1.1c's 1.05% leaves 0.95%
+block. With a chip limit of 2% per rail, layout 1.2a's 0.95% leaves 1.05%
 for your grid. Land it on every M7 strap, along its length, so that the
 straps stay close to the ideal supply that the block's figure assumes.
 
@@ -668,9 +668,9 @@ are off the chains. In scan test:
   shift period before the next edge of ``clk_scan``, ``clk_tod``, ``clk_prx``
   or ``pclk``. It is bounded to 888.8 ps from the pin to every scan-enable
   pin, with no hold check.
-- In release 1.1 ``scan_enable`` also drives the test enable of every clock
+- ``scan_enable`` also drives the test enable of every clock
   gate, so every gate passes its clock in shift, and the functional enable
-  decides in capture. Those 712 pins are inside the same 888.8 ps bound.
+  decides in capture. Those 715 pins are inside the same 888.8 ps bound.
 - Shift the clk_core chains on ``clk_scan`` and the others on their own
   clock ports.
 
@@ -678,7 +678,7 @@ Outside scan test every ``scan_out`` reads 0. Every scan flip-flop passes its
 scan input to ``QN`` inverted, so a chain of odd length inverts the pattern.
 ``scan.def`` gives the order of every chain.
 
-.. list-table:: Scan chains, layout 1.1c
+.. list-table:: Scan chains, layout 1.2a
    :header-rows: 1
 
    * - Chains
@@ -688,12 +688,11 @@ scan input to ``QN`` inverted, so a chain of odd length inverts the pattern.
    * - 0 to 15
      - clk_core
      - ``clk_scan``
-     - 931 each, except 930 in chains 0 and 8, 929 in chain 4 and 933 in
-       chain 5
+     - 932 each, except 931 in chain 0, 930 in chain 8 and 933 in chain 9
    * - 16
      - clk_tod
      - ``clk_tod``
-     - 729
+     - 731
    * - 17
      - clk_prx
      - ``clk_prx``
@@ -701,7 +700,7 @@ scan input to ``QN`` inverted, so a chain of odd length inverts the pattern.
    * - 18
      - pclk
      - ``pclk``
-     - 570
+     - 572
 
 Edge pin order
 --------------
@@ -710,7 +709,7 @@ Edge pin order
 ``flow/pins.tcl`` spreads them evenly along the edge, 3 um in from each
 corner. Place the neighbours' pins in the same order.
 
-.. list-table:: Edge pins, layout 1.1c
+.. list-table:: Edge pins, layout 1.2a
    :header-rows: 1
 
    * - Edge
@@ -731,13 +730,13 @@ corner. Place the neighbours' pins in the same order.
    * - north
      - M5
      - 117
-     - 2.125 um
+     - 2.127 um
      - west to east: ``tod_count[47:0]``, ``clk_tod``, ``prx_data[31:0]``,
        ``prx_valid``, ``clk_prx``, ``ptx_data[31:0]``, ``ptx_valid``, ``clk_ptx``
    * - south
      - M5
      - 138
-     - 1.802 um
+     - 1.803 um
      - west to east: ``pclk``, ``presetn``, ``paddr[11:0]``, ``psel``, ``penable``,
        ``pwrite``, ``pwdata[31:0]``, ``pstrb[3:0]``, ``pprot[2:0]``,
        ``prdata[31:21]``, then ``clk_pll_a``, ``clk_pll_b``, ``clk_scan``, then
@@ -745,11 +744,12 @@ corner. Place the neighbours' pins in the same order.
        ``rst_tod_n``, ``rst_prx_n``, ``rate_sel``, ``test_mode``,
        ``scan_enable``, ``scan_in[18:0]``, ``scan_out[18:0]``
 
-Release 1.1 sets the outline again from its own synthesis, at the same 53%
-and 1.4:1 with the same pin order on each edge. Its die is 254.61 x 183.33
-um (release 1.0: 261.036 x 187.65 um), and every pin moves with the edges.
+The outline follows the synthesized area, at 53% and 1.4:1 with the same pin
+order on each edge. The die of layout 1.2a is 254.772 x 183.33 um (release
+1.1: 254.61 x 183.33 um, release 1.0: 261.036 x 187.65 um), and every pin
+moves with the edges.
 ``handoff/flexe_deskew_pins.txt`` gives each pin's place. The three core
-clock pins sit at x = 124.6, 126.4 and 128.2 um on the south edge, beside
+clock pins sit at x = 124.7, 126.5 and 128.3 um on the south edge, beside
 the clock muxes, which are the root of the clk_core tree, so route the PLL
 clocks to that point.
 
@@ -762,5 +762,5 @@ Not yet measured
   clk_tod skew between the chips and the clock insertion is taken from the
   crossing bounds, not measured on a layout.
 - The views and the insertion tables have no TT corner.
-- Hold inside the block is under the 6 ps flat-timing margin on 18 paths at
+- Hold inside the block is under the 6 ps flat-timing margin on 8 paths at
   FF (see `Hold in flat timing`_).
