@@ -98,8 +98,8 @@ The PLLs must deliver a 50% duty cycle at the block's pins. In mode A each
 phase of PLL A is 444.4 ps and no pulse at the clock mux output may be
 shorter than 0.44 ns. The mux is allowed 2 ps of difference between its rise
 and fall delays, so any duty-cycle error at the pin must fit in the rest of
-the 4.4 ps. On layout 1.1c the mux takes 0.39 ps at worst, and the shortest
-steady high phase is 444.08 ps with a perfect PLL, so a duty-cycle error of
+the 4.4 ps. On layout 1.2a the mux takes 0.47 ps at worst, and the shortest
+steady high phase is 443.94 ps with a perfect PLL, so a duty-cycle error of
 up to about 4 ps at the pin still keeps every pulse above the floor.
 
 Mode switch

@@ -195,6 +195,15 @@ Runs
      - 0
      - 0 (router and deck)
      - 12,563.5
+   * - layout 1.2a of the mended RTL (cfc32dd), recorded run at c3076fe: crossings unlisted, then 29 of 29
+     - :doc:`release_1_2`
+     - GDS, hand-off views, full sign-off
+     - +3.2 (sign-off)
+     - 0
+     - +2.8 (FF, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 12,597.5
 
 Empty cells were not measured at that stage: there is no global route, so no
 overflow, and no detailed route, so no DRC count.
