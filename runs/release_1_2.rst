@@ -153,8 +153,10 @@ Sign-off and project checks
 
 ``make signoff`` at df63053 (every check at ``-j 4`` with the crossing
 entries, then the project's checks) was still running when this record was
-written: lock, design, equiv, grid, crossings (29 of 29), lvs, placement
-and power had passed, and no check had failed. The project's checks were
+written, after 1 h 45 min: 21 checks had ended and none had failed
+(crossings 29 of 29, slack 75 of 75, bench 20 of 20, ir, power, lvs and
+electrical among them), while drc, rtl, gatesim, mutants, clocks, sdc,
+constrained, exceptions, routing, goals and record were still running. The project's checks were
 also run on their own.
 
 The project's checks on the final database (``make checks``, 44 minutes
