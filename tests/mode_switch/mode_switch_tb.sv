@@ -13,6 +13,7 @@ module mode_switch_tb;
   localparam real REALIGN_LIMIT_US = 26.2;
   localparam real MIN_MUX_DELAY_NS = 0.01;
   localparam real FOLLOW_LAG_NS = 0.5;
+  localparam real EGRESS_SPREAD_NS = 0.005;
 
   // Run options
   string   case_name = "clean";
@@ -111,6 +112,7 @@ module mode_switch_tb;
   int      follow_edges = 0;
   int      egress_errors = 0;
   int      egress_changes = 0;
+  real     egress_lag = 0.0;
   int      fill_reads = 0;
   int      fill_errors = 0;
   int      stream_errors = 0;
@@ -454,8 +456,13 @@ module mode_switch_tb;
     end
   end
 
-  // Require every egress change at a rising edge of the new PLL and at none
-  // of the old PLL
+  // Require every egress change at one fixed delay after a rising edge of the
+  // new PLL: the delay of the first change checked, which is zero on the RTL
+  // and the clock path plus clock-to-output on a netlist. The PLL periods
+  // differ, so a change that an edge of the old PLL drove comes at another
+  // delay after the new PLL's last edge and breaks the spread. The old PLL's
+  // last edge alone decides nothing on a netlist: about one change in ten
+  // finds one inside the clock path delay by chance.
   logic [535:0] egress_bus;
 
   assign egress_bus = {egr_valid[3], egr_block[3], egr_valid[2], egr_block[2], egr_valid[1], egr_block[1],
@@ -468,11 +475,14 @@ module mode_switch_tb;
       lag_new = $realtime - pll_rise(1);
       lag_old = $realtime - pll_rise(0);
       egress_changes++;
-      if (lag_new > FOLLOW_LAG_NS || (pll_rise(0) > pll_rise(1) && lag_old <= FOLLOW_LAG_NS)) begin
+      if (egress_changes == 1)
+        egress_lag = lag_new;
+      if (lag_new > FOLLOW_LAG_NS || lag_new < egress_lag - EGRESS_SPREAD_NS ||
+          lag_new > egress_lag + EGRESS_SPREAD_NS) begin
         egress_errors++;
         if (egress_errors <= 6)
-          fail($sformatf("egress changes %0.3f ns after a rising edge of PLL %s, %0.3f ns after one of PLL %s",
-                         lag_old, mode_name(0), lag_new, mode_name(1)));
+          fail($sformatf("egress changes %0.3f ns after a rising edge of PLL %s, %0.3f ns after one of PLL %s (first change %0.3f ns)",
+                         lag_old, mode_name(0), lag_new, mode_name(1), egress_lag));
       end
     end
   end
@@ -649,8 +659,8 @@ module mode_switch_tb;
     if (new_edges_checked < 200)
       fail_total($sformatf("clk_core gave only %0d rising edges after the switch", new_edges_checked));
     if (follow_to_end) begin
-      note($sformatf("%0d clk_core edges and %0d egress changes held to PLL %s from %0.3f ns", follow_edges,
-                     egress_changes, mode_name(1), check_new_from));
+      note($sformatf("%0d clk_core edges and %0d egress changes held to PLL %s from %0.3f ns, egress %0.3f ns after its edges",
+                     follow_edges, egress_changes, mode_name(1), check_new_from, egress_lag));
       if (follow_errors > 0)
         fail_total($sformatf("%0d clk_core edges off PLL %s", follow_errors, mode_name(1)));
       if (egress_errors > 0)
