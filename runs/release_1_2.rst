@@ -192,6 +192,12 @@ Results beyond sign-off
    * - ``make mode-switch-netlist CORNER=slow`` and ``fast`` (2 jobs each)
      - all five cases pass at SS and FF: shortest pulse 0.4441 ns at SS and
        0.4443 ns at FF, realigned 3.62 us and 13.61 us
+   * - the same with ``CASES`` set to the four restart and two
+       ``old_expected`` cases (bench of 43d8d6a, 3 jobs each)
+     - all six pass at SS and FF: clk_core and every egress change held to
+       the new PLL while the old one runs again (egress 91 or 87 ps after its
+       edge at SS, 55 or 56 ps at FF), realigned 0.95 to 0.96 us, 13.26 us and
+       6.35 us as on the RTL
    * - ``make mode-switch-no-delays``
      - the run fails without delays, as it must
    * - ``make two-unit-netlist CORNER=slow ROUTED_UNIT=0`` (2 jobs, 1 h 49 min)

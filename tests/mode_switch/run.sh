@@ -186,7 +186,8 @@ if [ -z "$NETLIST" ]; then
     pll_b_stop_high_restart pll_b_stop_low_restart pll_a_stop_high_restart pll_a_stop_low_restart
     old_expected_a_to_b old_expected_b_to_a"}
 else
-  CASES=${CASES:-"clean_late clean pll_a_stop_high pll_a_stop_low core_reset"}
+  CASES=${CASES:-"clean_late old_expected_a_to_b old_expected_b_to_a clean pll_a_stop_high pll_a_stop_low core_reset
+    pll_b_stop_high_restart pll_b_stop_low_restart pll_a_stop_high_restart pll_a_stop_low_restart"}
 fi
 
 # Run up to JOBS cases at once
