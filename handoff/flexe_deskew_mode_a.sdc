@@ -4104,10 +4104,10 @@ set_case_analysis 0 [get_ports {test_mode}]
 set_case_analysis 0 [get_pins {u_clock_reset.u_enable_b/QN}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_256x32/fakeram7_256x32}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_256x32/fakeram7_256x32}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_256x256/fakeram7_256x256}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_256x256/fakeram7_256x256}]
+set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_256x32/fakeram7_256x32}]
+set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_256x32/fakeram7_256x32}]
 ###############################################################################
 # Design Rules
 ###############################################################################
