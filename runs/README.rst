@@ -204,6 +204,15 @@ Runs
      - 0
      - 0 (router and deck)
      - 12,597.5
+   * - layout 1.2a, ``make signoff`` at c51e9c7 on its build: SIGNOFF PASS
+     - :doc:`release_1_2`
+     - full sign-off and the project's checks, no stage rebuilt
+     - +3.2 (sign-off)
+     - 0
+     - +2.8 (FF, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 12,597.5
 
 Empty cells were not measured at that stage: there is no global route, so no
 overflow, and no detailed route, so no DRC count.

@@ -151,16 +151,35 @@ catch each:
 Sign-off and project checks
 ---------------------------
 
-``make signoff`` at df63053 (every check at ``-j 4`` with the crossing
-entries, then the project's checks) was still running when this record was
-written, after 1 h 45 min: 21 checks had ended and none had failed
-(crossings 29 of 29, slack 75 of 75, bench 20 of 20, ir, power, lvs and
-electrical among them), while drc, rtl, gatesim, mutants, clocks, sdc,
-constrained, exceptions, routing, goals and record were still running. The project's checks were
-also run on their own.
+``make signoff`` at c51e9c7, in the main checkout with ``build`` linked to
+layout 1.2a's build folder (``THREADS=8``; every stage's inputs unchanged,
+so only the final reports were written again), started at 15:07 and exited 0
+at 17:24. ``signoff run -j 4`` took 1 h 42 min beside other runs:
 
-The project's checks on the final database (``make checks``, 44 minutes
-beside other runs) all passed::
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      13 of 13 items passed, 3 s
+   PASS  crossings    29 of 29 items passed, 153 s
+   PASS  equiv        6 of 6 items passed, 632 s
+   PASS  lvs          7 of 7 items passed, 910 s
+   PASS  slack        75 of 75 items passed, 3389 s
+   PASS  bench        20 of 20 items passed, 4146 s
+   PASS  power        8 of 8 items passed, 4765 s
+   PASS  ir           2 of 2 items passed, 5247 s
+   PASS  gatesim      24 of 24 items passed, 5562 s
+   PASS  drc          3 of 3 items passed, 5891 s
+   PASS  mutants      2 of 2 items passed, 6109 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS flexe_deskew: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every figure equals the recording run's (``record`` 16 of 16): setup
++3.2 ps, hold +2.8 ps, 101.12 mW, IR 0.92% and 0.95%, mutants 90%, lines
+100% and branches 97.98%. The earlier ``make signoff`` at df63053 ended with
+the session after 21 checks, none failed.
+
+The project's checks on the final database, run by the same ``make signoff``
+(``make checks``, 15 minutes), all passed, as they had on their own before::
 
     CHECK clock_skew 68.0 80.0 PASS
     CHECK clock_insertion 348.0 350.0 PASS
