@@ -111,7 +111,7 @@
       "+test=tod_jump,release_max",
       "+test=reset_each",
       "+test=reset_core",
-      "+test=reset_all",
+      "+test=reset_all,release_drop",
       "+test=apb"
     ]
   },
