@@ -138,3 +138,144 @@ The bench does not judge when ``ARM`` clears. In the ``secded`` run it read
 0 while PHY 0 was still in its outage and had not written the word with the
 flip. The interface says that ``ARM`` reads 1 until the injection is done,
 and does not say whether done means held by every lane or written.
+
+Survivors of layout 1.2a
+------------------------
+
+The sign-off of layout 1.2a caught 27 of 30 mutants over all modules and 18
+of 20 in control logic. Its notes named five survivors:
+
+.. code-block:: text
+
+   note: survivor 10 (all): rtl/clock_gate.sv:10: u_lane3.u_write.u_injection_gate.enable stuck at 1 at pin ENA of u_lane3.u_write.u_injection_gate.u_icg
+   note: survivor 103 (control): rtl/secded_decode.sv:112: '!in_range' stuck at 0, in the logic of u_lane2.u_read.u_decode.uncorrectable
+   note: survivor 2 (all): rtl/align_ctrl.sv:486: bit 1 of a constant inverted in 'if (stop || (reached && (remaining != '0))) begin', in the logic of u_align_ctrl.leaving
+   note: survivor 111 (control): rtl/held_data_sync.sv:89: u_apb_regs.u_config.dst_rst_n stuck at 1 in '!dst_rst_n', in the logic of u_apb_regs.u_config.gen_reset_wait.u_destination_reset_sync.d
+   note: survivor 4 (all): rtl/phy_buffer.sv:216: u_lane1.u_buffer.anchor_valid stuck at 1 in 'anchor_valid && (flush || !release_oh)'
+
+Two of them got tests. Each test was run on the present RTL, where it
+passes, and on a scratch copy of the RTL with that one mutation made by
+hand, where it fails. The other three show at no port for any legal input,
+and they stay in ``signoff/pending`` with the reason. The design was not
+changed.
+
+Injection of PHY 3 over an APB reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the gate's enable stuck at 1, PHY 3's write gearbox loads the low and
+middle groups of the bit position and the DOUBLE flag in every cycle from
+the configuration, not at the arm. The configuration cannot change while an
+injection is pending, because ``ERR_INJECT`` ignores writes while ``ARM``
+reads 1, and ``ARM`` stays 1 until the word is written. The tests that armed
+PHY 3 did so with traffic flowing, and the first word followed within a few
+core cycles.
+
+``presetn`` is the one input that changes it, since ``ERR_INJECT`` returns to
+0 and that value reaches clk_core while the lane still holds the injection.
+The ``inject_arm`` test now ends by stopping every PHY for 938 blocks
+(0.6 us), arming a double flip at bit 83 for PHY 3, and pulsing ``presetn``
+for 160 ns 100 ns later. The interface puts the flip at the position armed,
+in the next word written, so PHY 3's first word after the pause must carry
+bits 83 and 84 flipped and count in ``UNCORRECTABLE[3]``. The reset ends 320
+ns after the armed write, with 296 blocks of the pause still to come. The
+mutant flips bit 64 alone, which is corrected:
+
+.. code-block:: text
+
+   BENCH ERROR at 60978.202 ns: the double flip armed before presetn has not reached PHY 3's egress 3 us after traffic resumed
+   BENCH ERROR at 63208.100 ns: UNCORRECTABLE[3] goes from 0 to 0 for one double flip armed before presetn, one more expected
+
+The final register checks of the run then add ``CORRECTED[3]``,
+``UNCORRECTABLE[3]`` and ``IRQ_STATUS`` (5 errors in all).
+
+Drop just after an overhead release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller counts an overhead release in ``POSITIONS`` five core cycles
+after its decision, once no flush can stop the block. A drop in those cycles
+clears the pending count. With bit 1 of that constant inverted, the drop
+sets the count as if the release had used an epoch, so ``POSITIONS`` counts
+a position whose overhead block never left. No run dropped the alignment in
+that window of 4.4 ns in mode A or 8 ns in mode B.
+
+The new ``release_drop`` test, on the ``reset_all`` run, aligns in mode B
+and then jumps the time of day forward at one position after another, at
+the tick that would carry ``E + RELEASE_DELAY - 2 + k`` for k from 2 to 8.
+The release decision and the drop both follow clk_tod by a fixed number of
+core cycles, so each step of k moves the drop two core cycles later against
+the decision. At k = 2 and 3 the overhead block does not leave, and from
+k = 4 on it leaves before the drop. Since one step cannot move the drop from
+ahead of the decision to past the five counting cycles, the drop at k = 3
+falls inside them. The unit aligns again at the next position each time, and
+the final register checks hold ``POSITIONS`` to the overhead blocks that
+left with an epoch. The mutant counts the positions of k = 2 and k = 3, so
+both drops fell inside the window:
+
+.. code-block:: text
+
+   BENCH ERROR at 146388.100 ns: POSITIONS reads 00000009, 00000007 expected (mask ffffffff)
+
+Syndromes outside the code
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant drops the uncorrectable flag of PHY 2 for a word with odd parity
+and a syndrome above 287. A single flipped bit gives its own position as the
+syndrome, which is at most 287, so such a word needs three or more flipped
+bits. ``ERR_INJECT`` flips one or two bits of one word, an injection is
+never merged into one still pending, and every word that is read was
+written since ``rst_core_n``. No legal input therefore makes that word, and
+no test was added.
+
+Configuration source during a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the input stuck, the configuration source in pclk no longer waits while
+clk_core is in reset. If a request is in flight when ``rst_core_n`` falls,
+the acknowledge held opposite the request reads as taken, and the source
+loads the held word again during the reset. The word loaded is the present
+configuration, and after the reset clk_core takes the last value written, as
+the interface requires. The fault is a held word that changes while clk_core
+captures it, which an RTL simulation cannot show, since both take whole
+values at their own edges. No bench test was added. The held-reset test's
+``configuration_destination`` case looks for that load inside the unit.
+
+Anchored flag without an anchor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No legal input was found. The flag differs only while PHY 1 holds no anchor
+and has written fewer than 256 words past the old one, and a first
+alignment needs an anchor on every lane.
+
+Results on layout 1.2a's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated before (us)
+     - Wall before (s)
+     - Simulated after (us)
+     - Wall after (s)
+   * - ``secded,inject_arm``
+     - 58
+     - 0.82
+     - 63
+     - 0.92
+   * - ``reset_all`` (after: ``reset_all,release_drop``)
+     - 37
+     - 0.49
+     - 147
+     - 1.95
+
+The figures before come from ``signoff run --only lock,design,bench -j 4`` at
+ded0b40 and the figures after from the bench built alone with the same
+Verilator command. Every run stays far inside its 40 s.
+
+Not checked
+~~~~~~~~~~~
+
+The survivor on the configuration source was not run on the held-reset
+test. The ``secded`` run's rewrite of ``ERR_INJECT`` during PHY 0's outage
+now reads ``ARM`` at 1 after 20 reads, so its second write is ignored and no
+longer moves the position in clk_core.
