@@ -155,9 +155,9 @@ of 20 in control logic. Its notes named five survivors:
 
 Two of them got tests. Each test was run on the present RTL, where it
 passes, and on a scratch copy of the RTL with that one mutation made by
-hand, where it fails. The other three show at no port for any legal input,
-and they stay in ``signoff/pending`` with the reason. The design was not
-changed.
+hand, where it fails. The other three stay in ``signoff/pending`` with the
+reason. Two of them show at no port for any legal input. The third needs a
+run that no bench test makes yet. The design was not changed.
 
 Injection of PHY 3 over an APB reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -230,14 +230,22 @@ Configuration source during a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the input stuck, the configuration source in pclk no longer waits while
-clk_core is in reset. If a request is in flight when ``rst_core_n`` falls,
-the acknowledge held opposite the request reads as taken, and the source
-loads the held word again during the reset. The word loaded is the present
-configuration, and after the reset clk_core takes the last value written, as
-the interface requires. The fault is a held word that changes while clk_core
-captures it, which an RTL simulation cannot show, since both take whole
-values at their own edges. No bench test was added. The held-reset test's
-``configuration_destination`` case looks for that load inside the unit.
+clk_core is in reset. The configuration is sent over and over, so a request
+is nearly always in flight when ``rst_core_n`` falls. The acknowledge held
+opposite the request then reads as taken, and the source keeps loading
+during the reset. The first word that clk_core takes after the reset is the
+latest one, and it is treated as a repeat, which sets the toggles of
+``REALIGN`` and ``ARM`` without a pulse. An ``ARM`` written during the reset
+therefore gives no injection, although ``ARM`` still reads 0 afterwards.
+
+A lost ``REALIGN`` changes nothing, since the reset has cleared the
+alignment. A lost injection shows only in a word that is released, while
+every word written after ``rst_core_n`` up to the first alignment is
+discarded. A test would keep every PHY silent from the reset until its first
+overhead block, so that the first word written holds that block, arm an
+injection during the reset, and look for the flip at the first release. It
+was not written in this round, and the row stays. The held-reset test's
+``configuration_destination`` case looks for the load inside the unit.
 
 Anchored flag without an anchor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -276,6 +284,7 @@ Not checked
 ~~~~~~~~~~~
 
 The survivor on the configuration source was not run on the held-reset
-test. The ``secded`` run's rewrite of ``ERR_INJECT`` during PHY 0's outage
+test, and the lost injection described above was reasoned from the RTL and
+not simulated. The ``secded`` run's rewrite of ``ERR_INJECT`` during PHY 0's outage
 now reads ``ARM`` at 1 after 20 reads, so its second write is ignored and no
 longer moves the position in clk_core.
