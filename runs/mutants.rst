@@ -280,6 +280,51 @@ The figures before come from ``signoff run --only lock,design,bench -j 4`` at
 ded0b40 and the figures after from the bench built alone with the same
 Verilator command. Every run stays far inside its 40 s.
 
+Sign-off of the new tests
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/flexe_deskew.toml --only
+lock,design,bench,coverage,mutants -j 3`` on the bench of commit 41a5d17
+took 36 minutes beside other runs. Its draw held both killed mutants again,
+and the bench caught each in the run named above:
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 9 s
+   PASS  coverage     3 of 3 items passed, 1817 s
+   PASS  bench        20 of 20 items passed, 1818 s
+   PASS  mutants      2 of 2 items passed, 2176 s
+           note: survivor 4 (all): rtl/phy_buffer.sv:216: u_lane1.u_buffer.anchor_valid stuck at 1 in 'anchor_valid && (flush || !release_oh)', in the logic of u_lane1.u_buffer.anchored
+           note: survivor 103 (control): rtl/secded_decode.sv:112: '!in_range' stuck at 0, in the logic of u_lane2.u_read.u_decode.uncorrectable
+           note: survivor 111 (control): rtl/held_data_sync.sv:89: u_apb_regs.u_config.dst_rst_n stuck at 1 in '!dst_rst_n', in the logic of u_apb_regs.u_config.gen_reset_wait.u_destination_reset_sync.d
+   SIGNOFF PARTIAL flexe_deskew (not signed off): 4 passed; not applicable: lock; not run: gatesim, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout 1.2a
+     - With the new tests
+   * - mutants caught, all modules
+     - 27 of 30
+     - 29 of 30 (1 proved equivalent and replaced)
+   * - mutants caught, control logic
+     - 18 of 20
+     - 18 of 20 (2 proved equivalent and replaced)
+   * - coverage, lines and branches
+     - 100% and 98.0%
+     - 100% and 98.0%
+   * - bench runs passing
+     - 12 of 12
+     - 12 of 12
+   * - RTL simulation of all runs (s)
+     -
+     - 18.0
+
+The three survivors are the rows left in ``signoff/pending``. Gatesim was
+not run, so the two new steps have not been simulated on a netlist.
+
 Not checked
 ~~~~~~~~~~~
 
