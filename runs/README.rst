@@ -213,6 +213,15 @@ Runs
      - 0
      - 0 (router and deck)
      - 12,597.5
+   * - release 1.2, clean-clone build of c51e9c7, then ``make signoff`` and ``--release`` at 1e263e1: SIGNOFF PASS
+     - :doc:`clean_signoff`
+     - every stage from an empty folder, views again, full sign-off, release bars
+     - +3.2 (sign-off)
+     - 0
+     - +2.8 (FF, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 12,597.5
 
 Empty cells were not measured at that stage: there is no global route, so no
 overflow, and no detailed route, so no DRC count.

@@ -325,3 +325,110 @@ switch and two-unit tests start every flip-flop at 1 from f18c901 on, and
 ``make power-estimate`` came in at 29f39c7. None of them is an input of a
 flow stage or of sign-off. The logs of these runs are not in the
 repository.
+
+Release 1.2, commit 1e263e1
+---------------------------
+
+Release 1.2 is layout 1.2a of the mended RTL (``runs/release_1_2.rst``). It
+was rebuilt in two steps, since the first clean run showed that the views
+stage did not write the same SDC twice.
+
+A fresh clone of c51e9c7, with ``build`` a link to an empty folder under
+``/var/cache``, ran ``make signoff`` at ``THREADS=8`` from 15:07 on
+2026-12-27, beside other runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Figures from its log
+   * - synthesis, floorplan, power grid
+     - 0:03
+     - 69,622 cells after synthesis
+   * - global placement, scan, detailed placement
+     - 0:10
+     - 16,477 flip-flops on 19 chains
+   * - clock tree, repair after the tree
+     - 0:23
+     - 715 clock gates taken off 7,812 flip-flops, 6,246 hold buffers
+   * - global route (mode_a and shift sessions)
+     - 0:37
+     - 1,301 and 177 hold buffers
+   * - detailed route
+     - 1:02
+     - 0 violations, 635,680 um of wire
+   * - ECO, clock mux balance, finish, GDS
+     - 1:22
+     - no threshold-voltage swap, setup +3.2 ps and hold +2.8 ps
+   * - final reports, hand-off views
+     - about 1:50
+     - 13 text views
+
+Every database from synthesis to ``final.odb``, the netlist, ``final.def``,
+the Liberty views and the SDF files came out byte for byte equal to layout
+1.2a's build, and the GDS equal in its shapes (``final.spef`` differs in its
+date line only). A ``signoff run --release`` started beside its sign-off
+then failed ``rebuilt`` on all three hand-off SDCs: ``write_sdc`` had listed
+the two SRAMs' derate lines in the other order. Both runs were stopped
+there. That clone did not sit beside the locked limits, so ``lock`` had
+nothing to compare.
+
+From 1e263e1 the views stage writes those lines in the order of their cells,
+and the hand-off SDCs hold that order. A fresh clone of 1e263e1 beside the
+locked limits, with ``build`` linked to the first clone's folder, redid the
+views alone (their inputs changed, no other stage's did) and ran ``make
+signoff`` from 17:20. The views equal the committed ones, and every other
+view equals layout 1.2a's:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      13 of 13 items passed, 2 s
+   PASS  crossings    29 of 29 items passed, 160 s
+   PASS  bench        20 of 20 items passed, 3348 s
+   PASS  slack        75 of 75 items passed, 3464 s
+   PASS  gatesim      24 of 24 items passed, 4939 s
+   PASS  clocks       42 of 42 items passed, 5026 s
+   PASS  drc          3 of 3 items passed, 5244 s
+   PASS  mutants      2 of 2 items passed, 5458 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_egress_gbps=412.43 synth_cells=69622 die_area_um2=46707 core_area_um2=44833
+     cell_area_um2=12598 wire_length_um=6.3568e+05 power_mw=101.12 period_ns=0.8888
+     setup_slack_ns=0.003203 hold_slack_ns=0.002772 ...
+   SIGNOFF PASS flexe_deskew: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The project's checks that ``make signoff`` runs next all passed, and the
+command exited 0 after 2 h 15 min::
+
+    CHECK clock_skew 68.0 80.0 PASS
+    CHECK clock_insertion 348.0 350.0 PASS
+    CHECK gray_skew 171.5 888.8 PASS
+    CHECK slvt_share 8.6 32.0 PASS
+    CHECK clock_mux_mismatch 0.47 2.0 PASS
+    CHECK clock_mux_pulse 443.94 440.0 PASS
+    CHECK ingress_latency_rtl 3 equal PASS
+    CHECK ingress_stages 3 equal PASS
+    CHECK reset_unknowns 0 0 PASS
+    CHECK scan_shift 19 19 PASS
+
+While ``make signoff`` ran, ``signoff run signoff/flexe_deskew.toml
+--release -j 6`` ran in the same clone on the same build (59 min). It
+applies the release bars, under which nothing may stand open:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      13 of 13 items passed, 2 s
+   PASS  crossings    29 of 29 items passed, 133 s
+   PASS  slack        75 of 75 items passed, 1932 s
+   PASS  bench        20 of 20 items passed, 2312 s
+   PASS  gatesim      24 of 24 items passed, 3265 s
+   PASS  drc          3 of 3 items passed, 3307 s
+   PASS  mutants      2 of 2 items passed, 3538 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS flexe_deskew: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``signoff/pending`` held only the project's own rows for the six mutant
+survivors. Release 1.2 is commit 1e263e1. The logs of these runs are not in
+the repository.

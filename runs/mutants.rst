@@ -322,8 +322,14 @@ and the bench caught each in the run named above:
      -
      - 18.0
 
-The three survivors are the rows left in ``signoff/pending``. Gatesim was
-not run, so the two new steps have not been simulated on a netlist.
+The three survivors are the rows left in ``signoff/pending``. ``signoff run
+--only gatesim -j 4`` on the bench of cfe0553, with layout 1.2a's
+synthesized and routed netlists, then ran every bench run with the two new
+steps on both netlists:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1764 s
 
 Not checked
 ~~~~~~~~~~~

@@ -178,7 +178,10 @@ Every figure equals the recording run's (``record`` 16 of 16): setup
 100% and branches 97.98%. The earlier ``make signoff`` at df63053 ended with
 the session after 21 checks, none failed.
 
-The project's checks on the final database, run by the same ``make signoff``
+Layout 1.2a was then rebuilt from a fresh clone and released as release
+1.2 at commit 1e263e1 (``runs/clean_signoff.rst``).
+
+The project's checks on the final database, run by the ``make signoff`` at c51e9c7
 (``make checks``, 15 minutes), all passed, as they had on their own before::
 
     CHECK clock_skew 68.0 80.0 PASS
