@@ -39,7 +39,7 @@ CRC_POLY = 0x1021
 
 # Register reset values
 RELEASE_DELAY_RESET = 48
-LEAD_RESET = 32
+LEAD_RESET = 40
 LEAD_MASK = 0x3F
 
 # Release rules

@@ -212,8 +212,10 @@ module align_ctrl #(
     .gated_clk(position_clk)
   );
 
+  // A rate change forgets the open position as a time-of-day reload does,
+  // because its missing lanes give their next overhead block in the new mode.
   always_ff @(posedge position_clk) begin
-    if (!rst_n || !tod_valid) begin
+    if (!rst_n || !tod_valid || rate_change) begin
       position_open <= 1'b0;
       position_seen <= '0;
       position_failed <= 1'b0;
@@ -236,7 +238,7 @@ module align_ctrl #(
 
   // Send a position only when the crossing is free, which it is unless
   // clk_tod is in reset
-  assign sent = close && tod_valid && !local_busy;
+  assign sent = close && tod_valid && !rate_change && !local_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -286,6 +288,7 @@ module align_ctrl #(
     .scan_enable(scan_enable),
     .clk_tod(clk_tod),
     .rst_n(tod_rst_n),
+    .rate_sel(rate_sel),
     .rx_reset(rx_reset),
     .local_pulse(local_pulse),
     .local_timestamp(local_word[47:0]),
@@ -556,8 +559,8 @@ module align_ctrl #(
         missing <= 1'b0;
       end
 
-      // Forget timestamps and epochs on a time-of-day reload
-      if (!tod_valid) begin
+      // Forget timestamps and epochs on a time-of-day reload or a rate change
+      if (!tod_valid || rate_change) begin
         expect_valid <= 1'b0;
         armed <= 1'b0;
         missing <= 1'b0;

@@ -47,7 +47,7 @@ module apb_regs (
 
   localparam logic [31:0] IDENTIFICATION = 32'h44534B01;
   localparam int CONFIG_WIDTH = 34;
-  localparam logic [CONFIG_WIDTH-1:0] CONFIG_RESET = {4'b0001, 10'd48, 6'd32, 14'd0};
+  localparam logic [CONFIG_WIDTH-1:0] CONFIG_RESET = {4'b0001, 10'd48, 6'd40, 14'd0};
   localparam int SNAPSHOT_WIDTH = 408;
   localparam int FILL_AT = 240;
   localparam int PEAK_AT = 284;
@@ -179,7 +179,7 @@ module apb_regs (
     if (!apb_rst_n) begin
       control_enable <= 1'b1;
       delay_register <= 10'd48;
-      lead_register <= 6'd32;
+      lead_register <= 6'd40;
       mask_register <= '0;
       double_register <= 1'b0;
       position_register <= '0;

@@ -4,6 +4,7 @@ module epoch_exchange (
   input  logic         scan_enable,
   input  logic         clk_tod,
   input  logic         rst_n,
+  input  logic         rate_sel,
   input  logic         rx_reset,
   input  logic         local_pulse,
   input  logic [47:0]  local_timestamp,
@@ -34,6 +35,12 @@ module epoch_exchange (
   logic [47:0] sister_latest;
   logic [9:0]  sister_age;
 
+  logic        rate_seen;
+  logic        rate_held;
+  logic        rate_change;
+  logic [9:0]  rate_guard;
+  logic        voiding;
+  logic        local_arrives;
   logic        sister_arrives;
   logic        candidate_valid;
   logic        candidate_none;
@@ -57,8 +64,39 @@ module epoch_exchange (
   logic [4:0]   errors_sum;
   logic         send_errors;
 
+  // Void the positions of the old rate
+  // At a rate change both units drop every position that is not yet paired,
+  // so that no word of the old rate pairs with one of the new rate. Sister
+  // words still on the link are dropped for RELEASE_DELAY ticks, which covers
+  // the link and both crossings. A unit that has sent no position since its
+  // reset does not know the delay and takes the longest.
+  sync_cell u_rate_sync (
+    .clk(clk_tod),
+    .d(rate_sel),
+    .q(rate_seen)
+  );
+
+  always_ff @(posedge clk_tod) begin
+    rate_held <= rate_seen;
+  end
+
+  assign rate_change = (rate_seen != rate_held) && rst_n;
+
+  always_ff @(posedge clk_tod) begin
+    if (!rst_n) begin
+      rate_guard <= '0;
+    end else if (rate_change) begin
+      rate_guard <= (local_delay == '0) ? 10'h3FF : local_delay;
+    end else if (rate_guard != '0) begin
+      rate_guard <= rate_guard - 10'd1;
+    end
+  end
+
+  assign voiding = rate_change || (rate_guard != '0);
+
   // Offer the sister word that arrives now ahead of the stored one
-  assign sister_arrives = rx_timestamp_valid || rx_none;
+  assign local_arrives = local_pulse && !voiding;
+  assign sister_arrives = (rx_timestamp_valid || rx_none) && !voiding;
   assign candidate_valid = sister_arrives || sister_valid;
   assign candidate_none = sister_arrives ? rx_none : sister_none;
   assign candidate_latest = sister_arrives ? rx_timestamp : sister_latest;
@@ -75,7 +113,7 @@ module epoch_exchange (
   // A position sent without a timestamp still takes the sister word that
   // answers it and gives no epoch. Left alone, that word would pair with the
   // next local latest when it comes within 1,024 ticks (a restarted lock).
-  assign pair = local_valid && candidate_valid;
+  assign pair = local_valid && candidate_valid && !voiding;
   assign pair_epoch = pair && local_timed && !candidate_none && near;
   assign taken = pair_epoch ? result_load : pair;
   assign pair_far = pair && local_timed && !candidate_none && !near;
@@ -113,10 +151,10 @@ module epoch_exchange (
   end
 
   always_ff @(posedge clk_tod) begin
-    if (!rst_n || rx_reset) begin
+    if (!rst_n || rx_reset || rate_change) begin
       local_valid <= 1'b0;
       local_age <= '0;
-    end else if (local_pulse) begin
+    end else if (local_arrives) begin
       local_valid <= 1'b1;
       local_age <= '0;
     end else begin
@@ -154,7 +192,7 @@ module epoch_exchange (
   end
 
   always_ff @(posedge clk_tod) begin
-    if (!rst_n || rx_reset) begin
+    if (!rst_n || rx_reset || rate_change) begin
       sister_valid <= 1'b0;
       sister_age <= '0;
     end else begin
@@ -180,7 +218,7 @@ module epoch_exchange (
   always_comb begin
     missing_now = 1'b0;
     missing_tag_now = local_position;
-    if (local_pulse) begin
+    if (local_arrives) begin
       missing_now = !local_has_timestamp || rx_reset;
       missing_tag_now = local_tag;
     end else if (rx_reset) begin

@@ -251,8 +251,8 @@ reason = "the same clear also sets both stages of the deselected side's rate_sel
 [[crossing]]
 scheme = "synchroniser"
 from = ["rate_sel"]
-to = ["u_clock_reset.u_rate_a_meta", "u_clock_reset.u_rate_b_meta", "u_align_ctrl.u_rate_sync.meta"]
-reason = "rate_sel passes a two-flop synchronizer in each PLL domain and one in clk_core"
+to = ["u_clock_reset.u_rate_a_meta", "u_clock_reset.u_rate_b_meta", "u_align_ctrl.u_rate_sync.meta", "u_align_ctrl.u_exchange.u_rate_sync.meta"]
+reason = "rate_sel passes a two-flop synchronizer in each PLL domain, one in clk_core and one in clk_tod"
 
 [[crossing]]
 scheme = "other"

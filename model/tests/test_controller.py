@@ -20,7 +20,7 @@ def run_cycles(controller, first, last, written, tod, ready=False, epoch=0):
 
 
 def test_lead_register_is_six_bits():
-    assert LEAD_RESET == 32
+    assert LEAD_RESET == 40
     assert ReleaseController(N, 63).lead == 63
     assert ReleaseController(N, 64).lead == 0
     assert ReleaseController(N, 40).lead == 40
