@@ -14,6 +14,7 @@ module mode_switch_tb;
   localparam real MIN_MUX_DELAY_NS = 0.01;
   localparam real FOLLOW_LAG_NS = 0.5;
   localparam real EGRESS_SPREAD_NS = 0.005;
+  localparam int RELEASE_DELAY = 48;
 
   // Run options
   string   case_name = "clean";
@@ -30,7 +31,13 @@ module mode_switch_tb;
   string   stop_at_switch = "";
   real     reset_ns = 160.0;
   real     restart_ns = -1.0;
-  real     sister_lead_ns = -1.0;
+  bit      sister = 0;
+  real     sister_lead_ns = 0.0;
+  real     sister_new_lead_ns = 0.0;
+  string   skews = "";
+  real     switch_in_position_ns = 0.0;
+  bit      place_in_position = 0;
+  bit      check_epoch = 0;
   bit      read_fill_level = 0;
   bit      first_position = 0;
   bit      follow_to_end = 0;
@@ -307,8 +314,44 @@ module mode_switch_tb;
   logic        sister_valid = 1'b0;
   logic [31:0] sister_data = '0;
 
-  assign prx_valid = (sister_lead_ns >= 0.0) ? sister_valid : link_valid;
-  assign prx_data = (sister_lead_ns >= 0.0) ? sister_data : link_data;
+  assign prx_valid = sister ? sister_valid : link_valid;
+  assign prx_data = sister ? sister_data : link_data;
+
+  // Keep the time of day that each clk_tod edge samples
+  logic [47:0] tod_ring_value [256];
+  realtime     tod_ring_time [256];
+  int          tod_ring_count = 0;
+
+  always @(posedge clk_tod) begin
+    tod_ring_value[tod_ring_count % 256] = tod_count;
+    tod_ring_time[tod_ring_count % 256] = $realtime;
+    tod_ring_count++;
+  end
+
+  // Decode the unit's own peer words
+  realtime     own_word_time [$];
+  logic [47:0] own_word_stamp [$];
+  bit          own_word_timed [$];
+  logic [23:0] own_high = '0;
+  bit          own_high_pending = 0;
+
+  always @(negedge clk_tod) begin
+    if (ptx_valid === 1'b1 && ptx_data[31:30] == 2'b01) begin
+      own_high = ptx_data[23:0];
+      own_high_pending = 1;
+    end else begin
+      if (ptx_valid === 1'b1 && ptx_data[31:30] == 2'b10 && own_high_pending) begin
+        own_word_time.push_back($realtime);
+        own_word_stamp.push_back({own_high, ptx_data[23:0]});
+        own_word_timed.push_back(1);
+      end else if (ptx_valid === 1'b1 && ptx_data[31:30] == 2'b11) begin
+        own_word_time.push_back($realtime);
+        own_word_stamp.push_back('0);
+        own_word_timed.push_back(0);
+      end
+      own_high_pending = 0;
+    end
+  end
 
   flexe_deskew u_dut (
     .clk_pll_a   (clk_pll_a),
@@ -559,6 +602,8 @@ module mode_switch_tb;
                 if (first_position && b[44:14] != 0)
                   fail($sformatf("realigned at mode %s position %0d, not at its first position", mode_name(1),
                                  b[44:14]));
+                if (check_epoch)
+                  check_new_epoch(longint'(b[44:14]), last_rise);
               end
             end else begin
               old_positions++;
@@ -614,8 +659,7 @@ module mode_switch_tb;
   endtask
 
   // Send one sister pair that reaches prx at a given time
-  task automatic send_sister_pair(input realtime arrive);
-    logic [47:0] stamp;
+  task automatic send_sister_pair(input realtime arrive, output logic [47:0] stamp);
     #(arrive - $realtime);
     @(posedge clk_prx);
     #0.3;
@@ -631,13 +675,89 @@ module mode_switch_tb;
     sister_data = $urandom;
   endtask
 
-  // Answer every position ahead of the unit's latest PHY
+  // Answer every position from a sister whose latest PHY leads the unit's
+  // by sister_lead_ns, or by sister_new_lead_ns in the new mode (a negative
+  // lead lags). The sister's old streams stop at the switch as well, so it
+  // answers only the old positions that it completed before the switch.
+  logic [47:0] sister_new_stamp [$];
+
   task automatic run_sister();
-    for (longint k = 0; latest_overhead(0, k) < switch_ns; k++)
-      send_sister_pair(latest_overhead(0, k) - sister_lead_ns);
-    for (longint k = 0; ; k++)
-      send_sister_pair(latest_overhead(1, k) - sister_lead_ns);
+    logic [47:0] stamp;
+    for (longint k = 0; latest_overhead(0, k) - sister_lead_ns < switch_ns; k++)
+      send_sister_pair(latest_overhead(0, k) - sister_lead_ns, stamp);
+    for (longint k = 0; ; k++) begin
+      send_sister_pair(latest_overhead(1, k) - sister_new_lead_ns, stamp);
+      sister_new_stamp.push_back(stamp);
+    end
   endtask
+
+  // Check the release of a new position against the epoch of its two words
+  // The unit's own word for the position is the first on ptx after its
+  // latest PHY gave the overhead block, so a word of the old rate that pairs
+  // in its place shows as a release at another time.
+  function automatic void check_new_epoch(input longint k, input realtime launch);
+    realtime latest;
+    int own;
+    logic [47:0] epoch;
+    logic [47:0] target;
+    logic [47:0] difference;
+    logic [47:0] now;
+    realtime edge_time;
+    real delta;
+    real earliest;
+    real last;
+    string source;
+    latest = latest_overhead(1, k);
+    own = -1;
+    foreach (own_word_time[n]) begin
+      if (own < 0 && own_word_time[n] >= latest && own_word_time[n] < latest + 1000.0)
+        own = n;
+    end
+    if (own < 0) begin
+      fail($sformatf("no own peer word within 1 us of mode %s position %0d's latest overhead block", mode_name(1),
+                     k));
+      return;
+    end
+    if (!own_word_timed[own]) begin
+      fail($sformatf("the own peer word of mode %s position %0d carries no timestamp", mode_name(1), k));
+      return;
+    end
+    if (k >= sister_new_stamp.size()) begin
+      fail($sformatf("the sister sent no word for mode %s position %0d", mode_name(1), k));
+      return;
+    end
+    difference = own_word_stamp[own] - sister_new_stamp[k];
+    epoch = difference[47] ? sister_new_stamp[k] : own_word_stamp[own];
+    target = epoch + 48'(RELEASE_DELAY) - 48'd2;
+    edge_time = -1.0;
+    for (int n = 1; n <= 255 && n <= tod_ring_count; n++) begin
+      if (edge_time < 0.0 && tod_ring_value[(tod_ring_count - n) % 256] == target)
+        edge_time = tod_ring_time[(tod_ring_count - n) % 256];
+    end
+    source = difference[47] ? "sister's" : "own";
+    note($sformatf("mode %s position %0d: own word %0d, sister word %0d, epoch %0d from the %s word", mode_name(1),
+                   k, own_word_stamp[own], sister_new_stamp[k], epoch, source));
+    if (edge_time < 0.0) begin
+      now = tod_ring_value[(tod_ring_count - 1) % 256];
+      difference = target - now;
+      if (difference[47])
+        fail($sformatf("mode %s position %0d left more than 255 ticks after tod_count = E + RELEASE_DELAY - 2 = %0d",
+                       mode_name(1), k, target));
+      else
+        fail($sformatf("mode %s position %0d left at tod_count %0d, %0d ticks before E + RELEASE_DELAY - 2 = %0d",
+                       mode_name(1), k, now, difference, target));
+      return;
+    end
+    delta = launch - edge_time;
+    earliest = stream_is_b(1) ? 6.5 * 3.2 : 3.5 * 3.2;
+    last = stream_is_b(1) ? 8.0 * 3.2 : 4.5 * 3.2;
+    if (delta < earliest - 0.002 || delta > last + 0.002)
+      fail($sformatf("mode %s position %0d left %0.3f ns after tod_count = E + RELEASE_DELAY - 2, %0.1f to %0.1f ns expected",
+                     mode_name(1), k, delta, earliest, last));
+    else
+      note($sformatf("mode %s position %0d left %0.3f ns after tod_count = E + RELEASE_DELAY - 2", mode_name(1), k,
+                     delta));
+  endfunction
 
   // Report the pulses and the realignment
   task automatic finish_case();
@@ -726,6 +846,27 @@ module mode_switch_tb;
     end
   endtask
 
+  // Put the switch switch_in_position_ns after the first old overhead
+  // position that lets it come at switch_ns or later, counted from a PHY
+  // without skew
+  task automatic place_the_switch_in_position();
+    real period;
+    real position_start;
+    period = real'(spacing(0)) * slot_ns[0];
+    position_start = start_ns;
+    while (position_start + switch_in_position_ns < switch_ns)
+      position_start += period;
+    switch_ns = position_start + switch_in_position_ns;
+    for (int p = 0; p < 4; p++) begin
+      if (skew_ns[p] < switch_in_position_ns)
+        note($sformatf("PHY %0d gives its old overhead block %0.1f ns before the switch", p,
+                       switch_in_position_ns - skew_ns[p]));
+      else
+        note($sformatf("PHY %0d would give its old overhead block %0.1f ns after the switch", p,
+                       skew_ns[p] - switch_in_position_ns));
+    end
+  endtask
+
   // Report where each PHY's old expected overhead position fell
   task automatic report_old_expected();
     for (int p = 0; p < 4; p++) begin
@@ -756,14 +897,22 @@ module mode_switch_tb;
     void'($value$plusargs("stop_at_switch=%s", stop_at_switch));
     void'($value$plusargs("reset_ns=%f", reset_ns));
     void'($value$plusargs("restart_ns=%f", restart_ns));
-    void'($value$plusargs("sister_lead_ns=%f", sister_lead_ns));
+    sister = $value$plusargs("sister_lead_ns=%f", sister_lead_ns);
+    sister_new_lead_ns = sister_lead_ns;
+    void'($value$plusargs("sister_new_lead_ns=%f", sister_new_lead_ns));
+    void'($value$plusargs("skews_ns=%s", skews));
+    place_in_position = $value$plusargs("switch_in_position_ns=%f", switch_in_position_ns);
+    void'($value$plusargs("check_epoch=%d", check_epoch));
     void'($value$plusargs("read_fill_level=%d", read_fill_level));
     void'($value$plusargs("first_position=%d", first_position));
     void'($value$plusargs("follow_to_end=%d", follow_to_end));
     slot_ns[0] = (from_b ? 1.28 : 0.64) / (1.0 + real'(ppm) * 1.0e-6);
     slot_ns[1] = (from_b ? 0.64 : 1.28) / (1.0 + real'(ppm) * 1.0e-6);
-    for (int p = 0; p < 4; p++) begin
+    for (int p = 0; p < 4; p++)
       skew_ns[p] = real'(p) * skew_step_ns;
+    if (skews != "" && $sscanf(skews, "%f,%f,%f,%f", skew_ns[0], skew_ns[1], skew_ns[2], skew_ns[3]) != 4)
+      $fatal(1, "skews_ns must give four skews, not %s", skews);
+    for (int p = 0; p < 4; p++) begin
       new_offset[p] = longint'((first_new_ns + (continuous ? skew_ns[p] : 0.0)) / slot_ns[1]);
       next_index[p][0] = 0;
       next_index[p][1] = 0;
@@ -775,6 +924,8 @@ module mode_switch_tb;
     end
     if (place_switch)
       place_the_switch();
+    if (place_in_position)
+      place_the_switch_in_position();
     rate_sel = from_b;
     if (from_b)
       note($sformatf("case %s: far end %0d ppm, mode B to A at %0.0f ns, first A overhead block %0.0f ns later",
@@ -782,7 +933,7 @@ module mode_switch_tb;
     else
       note($sformatf("case %s: far end %0d ppm, switch at %0.0f ns, first B overhead block %0.0f ns later",
                      case_name, ppm, switch_ns, first_new_ns));
-    if (sister_lead_ns >= 0.0)
+    if (sister)
       fork
         run_sister();
       join_none

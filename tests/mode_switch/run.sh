@@ -6,8 +6,9 @@ cd "$(dirname "$0")/../.."
 NETLIST=${NETLIST:-}
 SDF=${SDF:-}
 CORNER=${CORNER:-}
+RTL_REVISION=${RTL_REVISION:-}
 if [ -z "$NETLIST" ]; then
-  BUILD=${BUILD:-build/results/mode_switch}
+  BUILD=${BUILD:-build/results/mode_switch${RTL_REVISION:+_$RTL_REVISION}}
 else
   BUILD=${BUILD:-build/results/mode_switch_netlist${CORNER:+_$CORNER}}
 fi
@@ -16,20 +17,37 @@ BUILD=$(realpath -s "$BUILD")
 JOBS=${JOBS:-1}
 SUMMARY=$BUILD/summary.txt
 
+# Take the RTL from another revision when asked, else from this checkout
+RTL_ROOT=.
+if [ -n "$RTL_REVISION" ]; then
+  if [ -n "$NETLIST" ]; then
+    echo "mode_switch: FAIL, RTL_REVISION and NETLIST cannot be set together"
+    exit 1
+  fi
+  RTL_ROOT=$BUILD/rtl_tree
+  rm -rf "$RTL_ROOT"
+  mkdir -p "$RTL_ROOT"
+  if ! git archive "$RTL_REVISION" rtl flow/rtl_files.f | tar -x -C "$RTL_ROOT"; then
+    echo "mode_switch: FAIL, the RTL of $RTL_REVISION could not be read"
+    exit 1
+  fi
+fi
+
 # Build on the RTL with Verilator, or on a netlist with Icarus and SDF delays
 if [ -z "$NETLIST" ]; then
-  echo "mode_switch: building the RTL with Verilator in $BUILD"
+  echo "mode_switch: building the RTL${RTL_REVISION:+ of $RTL_REVISION} with Verilator in $BUILD"
   if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
       --top-module mode_switch_tb -Mdir "$BUILD/obj" -o mode_switch_sim \
       tests/two_unit/kit_cells.sv tests/two_unit/sram_models.sv tests/two_unit/peer_link_delay.sv \
-      $(grep -v '^#' flow/rtl_files.f) tests/mode_switch/mode_switch_tb.sv > "$BUILD/build.log" 2>&1; then
+      $(grep -v '^#' "$RTL_ROOT/flow/rtl_files.f" | sed "s|^|$RTL_ROOT/|") tests/mode_switch/mode_switch_tb.sv \
+      > "$BUILD/build.log" 2>&1; then
     tail -20 "$BUILD/build.log"
     echo "mode_switch: FAIL, the bench did not build"
     exit 1
   fi
   SIM=("$BUILD/obj/mode_switch_sim")
   NETLIST_ARGS=()
-  echo "mode_switch on the RTL" > "$SUMMARY"
+  echo "mode_switch on the RTL${RTL_REVISION:+ of $RTL_REVISION}" > "$SUMMARY"
 else
   PROBE=${PROBE:-u_dut.u_clock_reset__u_scan_mux__u_join.Y}
   for file in "$NETLIST" "$SDF"; do
