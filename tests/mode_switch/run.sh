@@ -137,6 +137,8 @@ RESTART_ARGS="+first_overhead_ns=600 +skew_step_ns=64 +restart_ns=1000 +read_fil
 # Run the case with its own options, and check the one that must fail
 run_named_case() {
   local name=$1
+  local from_b=0
+  [[ $name == *b_to_a ]] && from_b=1
   case $name in
     clean | pll_a_stop_high | pll_a_stop_low | core_reset)
       run_case $name +first_b_overhead_ns=3000
@@ -182,6 +184,38 @@ run_named_case() {
         +sister_lead_ns=100 +first_position=1 +positions=1 +switch_ns=15000
       ;;
 
+    # Switch 60 ns into an old overhead position, after PHYs 3, 0 and 1 and
+    # before PHY 2, whose old stream then stops. The first new overhead
+    # blocks come after the old position's 4,096-cycle timer, and the
+    # sister's word for the first new position comes ahead of the unit's own.
+    open_position_a_to_b)
+      run_case $name +skews_ns=4,8,200,0 +switch_in_position_ns=60 +first_overhead_ns=6800 +sister_lead_ns=100 \
+        +first_position=1 +positions=1 +check_epoch=1
+      ;;
+    open_position_b_to_a)
+      run_case $name +from_b=1 +skews_ns=4,8,200,0 +switch_in_position_ns=60 +first_overhead_ns=6000 \
+        +sister_lead_ns=100 +first_position=1 +positions=1 +check_epoch=1
+      ;;
+
+    # The sister's word for the old position that the switch cuts reaches the
+    # unit before the switch, while PHY 2 has not given its block. The
+    # sister lags in the new mode, so its word sets the epoch.
+    unpaired_sister_word_a_to_b | unpaired_sister_word_b_to_a)
+      run_case $name +from_b=$from_b +skews_ns=4,8,72,0 \
+        +switch_in_position_ns=40 +first_overhead_ns=3000 +sister_lead_ns=52 +sister_new_lead_ns=-100 \
+        +first_position=1 +positions=1 +check_epoch=1
+      ;;
+
+    # The unit's own word for the last old position leaves just before the
+    # switch and the sister, which lags in the old mode, has none. The
+    # sister leads in the new mode, so its first word comes while the old
+    # own word would still wait.
+    unpaired_own_word_a_to_b | unpaired_own_word_b_to_a)
+      run_case $name +from_b=$from_b +skews_ns=4,8,72,0 \
+        +switch_in_position_ns=140 +first_overhead_ns=3000 +sister_lead_ns=-100 +sister_new_lead_ns=100 \
+        +first_position=1 +positions=1 +check_epoch=1
+      ;;
+
     # Leave out the reset after PLL A stops high, which must leave clk_core stuck
     pll_a_stop_high_no_reset)
       if run_case $name +first_b_overhead_ns=3000 +limit_ns=25000; then
@@ -202,7 +236,8 @@ run_named_case() {
 if [ -z "$NETLIST" ]; then
   CASES=${CASES:-"clean clean_late pll_a_stop_high pll_a_stop_low core_reset pll_a_stop_high_no_reset
     pll_b_stop_high_restart pll_b_stop_low_restart pll_a_stop_high_restart pll_a_stop_low_restart
-    old_expected_a_to_b old_expected_b_to_a"}
+    old_expected_a_to_b old_expected_b_to_a open_position_a_to_b open_position_b_to_a
+    unpaired_sister_word_a_to_b unpaired_sister_word_b_to_a unpaired_own_word_a_to_b unpaired_own_word_b_to_a"}
 else
   CASES=${CASES:-"clean_late old_expected_a_to_b old_expected_b_to_a clean pll_a_stop_high pll_a_stop_low core_reset
     pll_b_stop_high_restart pll_b_stop_low_restart pll_a_stop_high_restart pll_a_stop_low_restart"}
