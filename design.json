@@ -112,7 +112,7 @@
       "+test=reset_each",
       "+test=reset_core",
       "+test=reset_all,release_drop",
-      "+test=apb"
+      "+test=apb,lead_gap"
     ]
   },
   "spec": "doc/specification.rst",
