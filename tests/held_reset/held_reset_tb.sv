@@ -614,7 +614,7 @@ module held_reset_tb;
   int realign_actions = 0;
   int arm_actions = 0;
   logic [9:0] delay_written = 10'd48;
-  logic [5:0] lead_written = 6'd32;
+  logic [5:0] lead_written = 6'd40;
 
   always @(posedge core_clk) begin
     #0.1;
@@ -644,7 +644,7 @@ module held_reset_tb;
         data = {22'd0, delay_written};
       end
       2: begin
-        lead_written = (lead_written == 6'd32) ? 6'd31 : 6'd32;
+        lead_written = (lead_written == 6'd40) ? 6'd39 : 6'd40;
         data = {26'd0, lead_written};
       end
       default: data = 32'h8000_0000;
