@@ -354,8 +354,9 @@ power-estimate-selftest:
 
 # Full sign-off: the layout from this checkout, the command, then the own checks
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_JOBS ?= 4
 signoff: handoff
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j 4 --out $(SIGNOFF_OUT) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOG_DIR)/signoff.log || status=1; \
 	$(MAKE) checks CHECKS_DB=$(BUILD_DIR)/final.odb || status=1; \
 	exit $$status

@@ -190,9 +190,9 @@ over many positions and showed four more faults, which changed the plan.
      - A 20-block marker gap on the latest local PHY ahead of its next overhead block
        makes the egress reach that block late when the epoch is set by the sister's PHYs,
        and a lead capped at 20 blocks cannot cover one gap plus a tick plus drift.
-     - ``LEAD`` is 6 bits with a reset value of 32 blocks, with no cap.
-     - model release simulation with gaps (no late drop at ``LEAD`` 32); bench runs
-       ``test=ppm_plus,tod_wrap`` and ``test=ppm_minus,anchor_lost``; passed
+     - ``LEAD`` is 6 bits with no cap. Its reset value is 40 blocks (DR-32).
+     - model release simulation with gaps; bench runs ``test=ppm_plus,tod_wrap``,
+       ``test=ppm_minus,anchor_lost`` and ``test=apb,lead_gap``; passed
    * - DR-18
      - high
      - The stand-in release for a position without an epoch, by written blocks, could
@@ -376,3 +376,46 @@ The gating plan was reviewed in the same way before its RTL was written.
      - the project's floorplan check in CI (250.3 x 179.0 um core at 53%) and
        ``signoff`` goals on layouts 1.1b and 1.1c, 46,677.7 um2 of die against
        49,400 um2 (``runs/release_1_1.rst``), and on layout 1.2a, 46,707.4 um2
+
+Lead and rate change (layout 1.3a)
+----------------------------------
+
+Two faults of release 1.2 were found under legal input after its sign-off.
+Each mend was checked against the plan in the same way before layout 1.3a.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-32
+     - high
+     - With ``LEAD`` at its old reset value of 32, one 20-block marker gap on the
+       latest local PHY ahead of its overhead block, with the epoch set by the
+       sister's PHYs, left the egress 7 to 9 blocks short of the overhead block at
+       its release, and the alignment dropped for one overhead period on all PHYs.
+       The budget of DR-17 came to 36 blocks in mode A, and the first position
+       after a first alignment sets ``F`` two cycles later, which makes 39.
+     - ``LEAD`` resets to 40 blocks, above the largest budget of both modes
+       (specification, Fill levels).
+     - bench run ``test=apb,lead_gap``: no drop, least margin 2.8 blocks at
+       -100 and +100 ppm in the first period after ``CONTROL.REALIGN``; the same
+       test on release 1.2's RTL drops the alignment three times
+   * - DR-33
+     - high
+     - A rate change between the overhead blocks of one position left that
+       position open. It closed on its timer without a timestamp and took the
+       sister's word for the first position of the new mode, which then had no
+       epoch, so the unit aligned one overhead period late. A peer word of the
+       old mode held unpaired at the change paired with a word of the new mode in
+       the same way, or gave a wrong epoch.
+     - At a rate change the controller forgets the open position. In clk_tod the
+       unit drops its unpaired positions and, for ``RELEASE_DELAY`` ticks, the
+       sister's words still on the link (specification, Exchange).
+     - mode-switch cases ``open_position_a_to_b``, ``open_position_b_to_a``,
+       ``unpaired_sister_word_*`` and ``unpaired_own_word_*`` on the RTL, aligned at
+       the first new position at its epoch; each fails on release 1.2's RTL

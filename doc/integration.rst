@@ -117,7 +117,10 @@ Follow these steps to move between mode A and mode B:
 4. The unit drops its alignment at the switch and aligns again at the first
    overhead position of the new mode. On RTL that took 3.6 us, and 13.6 us
    when the first mode B overhead block came 13 us after the switch, against
-   the required two overhead periods (26.2 us).
+   the required two overhead periods (26.2 us). A switch that falls between
+   the overhead blocks of one position still leaves the first new position
+   aligned (7.17 us with the first mode B overhead blocks 6.8 us after the
+   switch).
 
 ``RELEASE_DELAY`` depends on the mode (see `Release delay`_). Up to a link of
 about 85 ns the mode B value also serves mode A, so one value can stay

@@ -324,18 +324,24 @@ delays the local egress by 20 blocks while the epoch, set by the sister's
 PHYs, may not move.
 
 In mode A the lead must cover one gap (20 blocks), one tick (5), the drift
-(4), the three held cycles after a release, in which ``A`` grows by about 4
-blocks (3 x 1.389) before ``F`` is set, and the word granularity of ``A`` (up
-to 3 blocks), 36 blocks in all. ``LEAD`` is 32 by default, 4 blocks short of
-that sum. In the worst case, with every term at its full size at once, the
-egress therefore reaches the next overhead block about 4 blocks late and the
-alignment is dropped. Measured with ``LEAD`` at 32, a 20-block gap on the
-latest PHY just ahead of its overhead block and the epoch set by the sister,
-the egress reached the overhead block 4 blocks early with the latest PHY
-at -100 ppm, and 2 blocks early with the far ends at +100 and -100 ppm. An
-egress that is early pauses at the overhead block, and the levels restart
-from the same bound at every position. The lead does not raise the largest
-level, which is set at the overhead release.
+(4), the word granularity of ``A`` (up to 3 blocks) and the growth of ``A``
+before ``F`` is set. After a release that continues the alignment ``F`` is set
+after three held cycles, in which ``A`` grows by about 4 blocks (3 x 1.389),
+so the budget is 36 blocks. At the first position after a first alignment
+(after reset, ``CONTROL.REALIGN``, a mode switch or any drop) ``F`` is set two
+cycles later, and ``A`` grows by about 7 blocks (5 x 1.389), which makes 39
+blocks. In mode B the same terms come to 32 blocks (20, 3, 2, 4 and 3), and to
+35 blocks at the first position (6.25 blocks of growth). ``LEAD`` is 40 by
+default, one block above the largest of these budgets, so the egress reaches
+the next overhead block before its release even when every term is at its
+full size at once. In the bench run ``test=apb,lead_gap``, with the epoch set
+by the sister and a 20-block gap on the latest PHY at several distances ahead
+of its overhead block, the egress reached the overhead block at least 2.8
+blocks early (far ends at -100 and +100 ppm, first period after
+``CONTROL.REALIGN``) and 5.6 blocks early in steady state. An egress that is
+early pauses at the overhead block, and the levels restart from the same
+bound at every position. The lead does not raise the largest level, which is
+set at the overhead release.
 
 The largest level is that of the earliest PHY at an overhead release. It
 holds its overhead block for the skew, for a marker gap just ahead of the
@@ -434,6 +440,21 @@ Exchange
 
 A peer-link reset (``rst_prx_n`` or ``rst_tod_n``) drops the position being
 exchanged, so it is released without an epoch.
+
+A rate change ends every position of the old rate in both units. The
+controller forgets a position that is still open, and the lanes that had not
+given its overhead block open a new position with their first overhead block
+of the new rate. In clk_tod, where ``rate_sel`` passes a two-flop synchronizer
+of its own, the unit drops its local latest and any stored sister word that
+are not yet paired. For ``RELEASE_DELAY`` ticks after the change it also drops
+the sister words that arrive and its own positions that reach clk_tod, because
+``RELEASE_DELAY`` covers the link and both crossings, so a word that the
+sister sent before its own change has arrived by then. A unit that has sent no
+position since ``rst_tod_n`` does not know the delay and waits 1,023 ticks.
+Both units apply the same rule, so no word of the old rate is paired with one
+of the new rate, and the first position of the new rate is exchanged as any
+other. A position of the new rate that reaches clk_tod within that time is
+dropped as well, and the unit aligns at the next position.
 
 Release delay
 ~~~~~~~~~~~~~

@@ -44,7 +44,7 @@ SILENT_OVERTAKES = ("the specification's rule: in mode B a gap stretches the epo
 LATE_EPOCH = ("the specification's rule: two ticks under the least RELEASE_DELAY for the 80 ns link, the epoch "
               "reaches clk_core after its decision, so the release falls back to the stand-in or never aligns")
 STAND_IN_LEAD = ("the specification's limit: a stand-in release up to 8 ticks late (40 blocks in mode A) raises F "
-                 "past the 32-block LEAD, so the egress has not reached the next overhead block when its epoch "
+                 "past the 40-block LEAD, so the egress has not reached the next overhead block when its epoch "
                  "is due and the alignment drops")
 
 
