@@ -286,29 +286,29 @@ therefore fit in what the transmitter leaves of the window.
 
 .. Begin of the peer link table that scripts/clock_insertion.tcl writes
 
-.. list-table:: Peer link timing at the block's pins, layout 1.2a of runs/release_1_2.rst, flow cfc32dd, worse of mode_a and mode_b
+.. list-table:: Peer link timing at the block's pins, layout 1.3a of runs/release_1_3.rst, flow eeaf51b, worse of mode_a and mode_b
    :header-rows: 1
 
    * - Figure
      - Value (ps)
      - From
    * - earliest data change after the ``clk_ptx`` edge
-     - 87.9
+     - 93.5
      - output hold slack at FF
    * - latest data change after the ``clk_ptx`` edge
-     - 384.9
-     - 1,280 ps less the output setup slack of 895.1 ps at SS
+     - 377.2
+     - 1,280 ps less the output setup slack of 902.8 ps at SS
    * - data may lag the forwarded clock by up to
-     - 895.1
+     - 902.8
      - the same setup slack
    * - data may lead the forwarded clock by up to
-     - 87.9
+     - 93.5
      - the same hold slack
    * - receiver setup slack beyond the window
-     - 1619.1
+     - 1623.3
      - input setup slack at SS
    * - receiver hold slack beyond the window
-     - 21.1
+     - 16.5
      - input hold slack at FF
 
 .. End of the peer link table that scripts/clock_insertion.tcl writes
@@ -407,7 +407,7 @@ SRAM clock pins
 
 .. Begin of the insertion tables that scripts/clock_insertion.tcl writes
 
-.. list-table:: clk_core insertion delay, rising edge, layout 1.2a of runs/release_1_2.rst, flow cfc32dd
+.. list-table:: clk_core insertion delay, rising edge, layout 1.3a of runs/release_1_3.rst, flow eeaf51b
    :header-rows: 1
 
    * - Mode (clock port)
@@ -419,48 +419,48 @@ SRAM clock pins
      - SRAM clock pins (ps)
    * - ``mode_a`` (``clk_pll_a``)
      - SS
-     - 233.5 to 317.3
-     - 221.8 to 333.1
-     - 305.7
-     - 277.6
-     - 221.8 to 278.0
+     - 231.8 to 314.3
+     - 220.2 to 330.0
+     - 301.8
+     - 274.3
+     - 220.2 to 278.1
    * - ``mode_a`` (``clk_pll_a``)
      - FF
-     - 148.2 to 207.0
-     - 140.8 to 217.4
-     - 196.1
-     - 180.0
-     - 140.8 to 172.5
+     - 147.8 to 205.4
+     - 140.4 to 215.7
+     - 194.9
+     - 179.0
+     - 140.4 to 171.8
    * - ``mode_b`` (``clk_pll_b``)
      - SS
-     - 233.7 to 319.6
-     - 222.0 to 335.6
-     - 308.1
-     - 278.9
-     - 222.0 to 280.4
+     - 231.9 to 316.4
+     - 220.3 to 332.3
+     - 304.0
+     - 275.4
+     - 220.3 to 280.3
    * - ``mode_b`` (``clk_pll_b``)
      - FF
-     - 147.6 to 207.6
-     - 140.3 to 218.0
-     - 196.7
-     - 180.0
-     - 140.3 to 173.1
+     - 147.1 to 205.9
+     - 139.8 to 216.2
+     - 195.4
+     - 178.9
+     - 139.8 to 172.3
    * - ``shift`` (``clk_scan``)
      - SS
-     - 204.7 to 283.8
-     - 194.5 to 298.0
-     - 270.6
-     - 246.5
-     - 194.5 to 242.8
+     - 203.6 to 282.8
+     - 193.4 to 297.0
+     - 268.7
+     - 244.5
+     - 193.4 to 245.0
    * - ``shift`` (``clk_scan``)
      - FF
-     - 132.6 to 189.6
-     - 126.0 to 199.0
-     - 177.8
-     - 163.4
-     - 126.0 to 154.1
+     - 132.5 to 188.7
+     - 125.8 to 198.1
+     - 177.3
+     - 163.0
+     - 125.8 to 154.3
 
-.. list-table:: Insertion delay of the other clocks, rising edge, mode_a, layout 1.2a of runs/release_1_2.rst, flow cfc32dd
+.. list-table:: Insertion delay of the other clocks, rising edge, mode_a, layout 1.3a of runs/release_1_3.rst, flow eeaf51b
    :header-rows: 1
 
    * - Clock port
@@ -470,43 +470,43 @@ SRAM clock pins
      - Budget reference (ps)
    * - ``clk_tod``
      - SS
-     - 114.1 to 145.1
-     - 108.4 to 152.4
-     - 130.6
+     - 109.6 to 141.5
+     - 104.1 to 148.6
+     - 125.6
    * - ``clk_tod``
      - FF
-     - 79.7 to 103.1
-     - 75.7 to 108.2
-     - 91.8
+     - 76.3 to 99.3
+     - 72.5 to 104.3
+     - 87.4
    * - ``clk_prx``
      - SS
-     - 54.1 to 87.9
-     - 51.4 to 92.3
-     - 74.9
+     - 61.5 to 90.9
+     - 58.4 to 95.5
+     - 80.9
    * - ``clk_prx``
      - FF
-     - 37.3 to 58.9
-     - 35.4 to 61.9
-     - 50.4
+     - 43.3 to 63.3
+     - 41.1 to 66.5
+     - 56.2
    * - ``pclk``
      - SS
-     - 81.2 to 113.4
-     - 77.1 to 119.0
-     - 101.0
+     - 75.5 to 110.9
+     - 71.7 to 116.5
+     - 95.8
    * - ``pclk``
      - FF
-     - 57.9 to 79.6
-     - 55.0 to 83.6
-     - 70.5
+     - 53.0 to 77.5
+     - 50.4 to 81.3
+     - 66.1
    * - ``clk_ptx`` (output, from ``clk_tod``)
      - SS
-     - 113.9 rising, 128.2 falling, with 4 fF
-     - 106.7 to 120.1 at the port driver
+     - 114.1 rising, 127.5 falling, with 4 fF
+     - 106.8 to 120.2 at the port driver
      -
    * - ``clk_ptx`` (output, from ``clk_tod``)
      - FF
-     - 71.1 rising, 76.2 falling, with 4 fF
-     - 66.3 to 74.7 at the port driver
+     - 69.9 rising, 74.4 falling, with 4 fF
+     - 65.1 to 73.3 at the port driver
      -
 
 .. End of the insertion tables that scripts/clock_insertion.tcl writes
@@ -576,7 +576,7 @@ is not sign-off's own extraction:
 
 .. Begin of the hold table that scripts/clock_insertion.tcl writes
 
-.. list-table:: Hold endpoints under 6 ps of slack, layout 1.2a of runs/release_1_2.rst, flow cfc32dd
+.. list-table:: Hold endpoints under 6 ps of slack, layout 1.3a of runs/release_1_3.rst, flow eeaf51b
    :header-rows: 1
 
    * - Mode and corner
@@ -585,35 +585,35 @@ is not sign-off's own extraction:
      - Of them between registers
      - Worst between registers (ps)
    * - ``mode_a`` SS
-     - 24.26
+     - 24.07
      - 0
      - 0
      - none
    * - ``mode_a`` FF
-     - 2.77
-     - 8
-     - 5
-     - 2.77
+     - 0.85
+     - 15
+     - 12
+     - 1.93
    * - ``mode_b`` SS
-     - 24.26
+     - 21.91
      - 0
      - 0
      - none
    * - ``mode_b`` FF
-     - 2.77
-     - 8
-     - 5
-     - 2.77
+     - -0.26
+     - 15
+     - 12
+     - 1.93
    * - ``shift`` SS
-     - 24.26
+     - 25.94
      - 0
      - 0
      - none
    * - ``shift`` FF
-     - 2.77
-     - 8
-     - 5
-     - 2.77
+     - 1.93
+     - 12
+     - 12
+     - 1.93
 
 .. End of the hold table that scripts/clock_insertion.tcl writes
 
