@@ -69,7 +69,7 @@ First review
      - A free-running count crosses as Gray code and never jumps; jumps and the first
        value after ``rst_tod_n`` move an offset sent by handshake, and the core drops its
        timestamps and alignment meanwhile.
-     - bench run ``test=tod_jump,release_max`` (forward, backward, ``rst_tod_n`` alone);
+     - bench run ``test=tod_jump,release_max,rate_guard`` (forward, backward, ``rst_tod_n`` alone);
        passed
    * - DR-7
      - high
@@ -418,4 +418,8 @@ Each mend was checked against the plan in the same way before layout 1.3a.
        sister's words still on the link (specification, Exchange).
      - mode-switch cases ``open_position_a_to_b``, ``open_position_b_to_a``,
        ``unpaired_sister_word_*`` and ``unpaired_own_word_*`` on the RTL, aligned at
-       the first new position at its epoch; each fails on release 1.2's RTL
+       the first new position at its epoch; each fails on release 1.2's RTL.
+       Bench run ``test=tod_jump,release_max,rate_guard`` with ``RELEASE_DELAY``
+       45: both words of the first new position reach the exchange just after
+       the guard, and an old sister word arrives inside it. The unit aligns at
+       that position at its epoch, and fails with a guard 16 ticks longer

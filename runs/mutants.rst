@@ -339,3 +339,94 @@ test, and the lost injection described above was reasoned from the RTL and
 not simulated. The ``secded`` run's rewrite of ``ERR_INJECT`` during PHY 0's outage
 now reads ``ARM`` at 1 after 20 reads, so its second write is ignored and no
 longer moves the position in clk_core.
+
+Survivor of layout 1.3a
+-----------------------
+
+The mutant check on layout 1.3a's RTL left one survivor in the guard that
+follows a rate change:
+
+.. code-block:: text
+
+   survivor 102 (control): rtl/epoch_exchange.sv:89: bit 4 of '(local_delay == '0) ? 10'h3FF : local_delay' stuck at 1, in the logic of u_align_ctrl.u_exchange.rate_guard
+
+With bit 4 of ``RELEASE_DELAY`` at 0 the mutant makes the guard 16 ticks
+longer. Every bench run and every mode-switch case kept the reset value of
+48, whose bit 4 is already 1, so no run could see it.
+
+The new bench test ``rate_guard`` sets ``RELEASE_DELAY`` to 45, the least
+value of mode B on the 80 ns link, which also serves mode A. It aligns in
+mode B, changes to mode A between two positions and then back to mode B. In
+both changes the latest PHY's first new overhead block comes 49 ticks after
+the change, so the unit's own word leaves on ``ptx_data`` 52 to 54 ticks
+after it and reaches the exchange just after the guard ends. In the first
+change the sister's pair is complete on ``prx_data`` 49 ticks after the
+change, as from a sister whose own change came earlier, so it also reaches
+the exchange within the 16 ticks that the mutant adds. In the second change
+a pair of the old rate arrives 25 ticks after the change, inside the guard,
+and the sister answers the new position 6 ticks after the unit's own
+timestamp. Paired with the old word, the position would be released 6 ticks
+early. The test fails when a word leaves its window, so a change of the
+crossing stages cannot leave it testing nothing. It runs after
+``tod_jump,release_max`` in the same run.
+
+The bench was built against a copy of the RTL with the guard's load value
+ORed with ``10'h010``. Both changes fail, because the unit drops its own word
+and the sister's and aligns one position late:
+
+.. code-block:: text
+
+   BENCH ERROR at 18311.500 ns: no overhead release within 13.1 us: first position after the rate change
+   BENCH ERROR at 18485.263 ns: first alignment first mode A position with the sister's word just after the guard at position 2, position 1 expected: a PHY locks at its first overhead block with a passing CRC (Overhead lock)
+   BENCH ERROR at 33818.700 ns: no overhead release within 13.1 us: first position after the rate change
+   BENCH ERROR at 34003.200 ns: first alignment first mode B position after an old sister word inside the guard at position 4, position 3 expected: a PHY locks at its first overhead block with a passing CRC (Overhead lock)
+   BENCH FAIL (4 errors)
+
+A second copy with the guard removed (load 0) passes the first change, which
+has no old word, and fails the second with an early release at the unit's own
+timestamp:
+
+.. code-block:: text
+
+   BENCH ERROR at 7990.400 ns: overhead released 3.700 ns after tod_count reached E + RELEASE_DELAY - 2, 20.8 to 25.6 ns expected (E 102964766839710, D 45)
+   BENCH ERROR at 10878.100 ns: EPOCH_LO reads 5a5a1398, 5a5a139e expected (mask ffffffff)
+   BENCH FAIL (2 errors)
+
+On the RTL, in ``signoff run signoff/flexe_deskew.toml --only
+lock,design,bench -j 2``, the run passes:
+
+.. code-block:: text
+
+   [78991.212 ns] first alignment first mode A position with the sister's word just after the guard at position 1, the first whose blocks all arrived after 78680.5 ns
+   [78991.212 ns] overhead released 12.867 ns after tod_count = E + D - 2 (102964766838889, D 45)
+   [79030.700 ns] own word on ptx 53 ticks after the change (RELEASE_DELAY 45)
+   [79030.700 ns] sister's pair complete on prx 49 ticks after the change (RELEASE_DELAY 45)
+   [81628.800 ns] first alignment first mode B position after an old sister word inside the guard at position 2, the first whose blocks all arrived after 81288.8 ns
+   [81628.800 ns] overhead released 22.900 ns after tod_count = E + D - 2 (102964766839710, D 45)
+   [81638.700 ns] old sister pair complete on prx 25 ticks after the change (RELEASE_DELAY 45)
+   [81638.700 ns] own word on ptx 54 ticks after the change (RELEASE_DELAY 45)
+   PASS  bench        20 of 20 items passed, 908 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - run ``tod_jump,release_max`` (after: ``tod_jump,release_max,rate_guard``), simulated (us)
+     - 72
+     - 85
+   * - the same run, wall (s)
+     - 0.94
+     - 1.17
+   * - RTL simulation of all runs (s)
+     - 25.2
+     - 25.9
+   * - bench runs passing
+     - 12 of 12
+     - 12 of 12
+
+The mutant check was not run again, so the new draw and its count are not
+known yet. The copy with the mutant ran the new test alone and in the whole
+run ``tod_jump,release_max,rate_guard``, which fails with the same four
+errors. The copy without the guard ran the new test alone.
