@@ -381,7 +381,7 @@ Lead and rate change (layout 1.3a)
 ----------------------------------
 
 Two faults of release 1.2 were found under legal input after its sign-off.
-Each mend was checked against the plan in the same way before layout 1.3a.
+Layout 1.3a carries the fixes below.
 
 .. list-table::
    :header-rows: 1

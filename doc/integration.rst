@@ -21,7 +21,7 @@ Liberty view, an SDF file and the SDC of every mode and corner under
 .. note::
 
    Every figure on this page that comes from a layout names it. They are
-   from layout 1.2a of the run record *Layout 1.2a* (RTL and flow cfc32dd),
+   from layout 1.3a of the run record *Layout 1.3a* (RTL and flow eeaf51b),
    unless a figure names release 1.0's layout 2c of the run record *Closure,
    second round*. Take every
    timing figure from the views of the layout that you integrate.
@@ -98,8 +98,8 @@ The PLLs must deliver a 50% duty cycle at the block's pins. In mode A each
 phase of PLL A is 444.4 ps and no pulse at the clock mux output may be
 shorter than 0.44 ns. The mux is allowed 2 ps of difference between its rise
 and fall delays, so any duty-cycle error at the pin must fit in the rest of
-the 4.4 ps. On layout 1.2a the mux takes 0.47 ps at worst, and the shortest
-steady high phase is 443.94 ps with a perfect PLL, so a duty-cycle error of
+the 4.4 ps. On layout 1.3a the mux takes 0.41 ps at worst, and the shortest
+steady high phase is 444.04 ps with a perfect PLL, so a duty-cycle error of
 up to about 4 ps at the pin still keeps every pulse above the floor.
 
 Mode switch
@@ -268,8 +268,8 @@ from the pin to its synchronizers, with no hold check. ``test_mode`` is a
 static pin, 1 only in scan test. In shift, ``scan_enable`` is bounded in the
 same way as those inputs (see `Scan`_).
 
-On layout 1.2a every port path met its budget in sign-off, and every
-clk_core port register was within 22.4 ps of the mean arrival at SS, against
+On layout 1.3a every port path met its budget in sign-off, and every
+clk_core port register was within 16.4 ps of the mean arrival, against
 the 44.4 ps (5% of the period) that sign-off allows in mode_a (layout 2c:
 11.5 ps).
 
@@ -374,10 +374,10 @@ Clock insertion delay
 You balance the chip's clocks against the block's trees. The clk_core tree
 starts at ``clk_pll_a``, ``clk_pll_b`` or ``clk_scan`` and passes both muxes
 and a hand-built trunk to 14 region taps. Its targets are at most 350 ps of
-insertion and 80 ps of skew at SS in mode_a and mode_b. On layout 1.2a the
-project's clock check read 344.2 ps of insertion in mode_a and 348.0 ps in
-mode_b, and 68.0 ps of skew, which spans the SRAM clock pins that are
-scheduled about 37 ps early. Some flip-flops sit below a
+insertion and 80 ps of skew at SS in mode_a and mode_b. On layout 1.3a the
+project's clock check read 340.6 ps of insertion in mode_a and 344.1 ps in
+mode_b, and 66.3 ps of skew, which spans the SRAM clock pins that are
+scheduled about 33 ps early. Some flip-flops sit below a
 clock gate in place of a leaf buffer, at the same depth of the tree, so the
 tables hold them like any other flip-flop.
 
@@ -528,25 +528,25 @@ time the peer link's transmit side against it. The arc is the same in every
 mode. Like the other output arcs, it holds the late delay without derates, as
 a table over the load on the pin:
 
-.. list-table:: ``clk_tod`` to ``clk_ptx`` in the views of layout 1.2a in ``handoff/``, with 4 fF on the pin
+.. list-table:: ``clk_tod`` to ``clk_ptx`` in the views of layout 1.3a in ``handoff/``, with 4 fF on the pin
    :header-rows: 1
 
    * - Corner
      - Rising (ps)
      - Falling (ps)
    * - SS
-     - 113.9
-     - 128.2
+     - 114.1
+     - 127.5
    * - FF
-     - 71.1
-     - 76.2
+     - 69.9
+     - 74.4
 
 ``flow/views.tcl`` writes the views with ``clk_ptx`` read as a plain output
 of clk_tod. With the generated clock of the constraints on that port, the
 timer relates the pin's arcs to ``clk_ptx`` itself, and their values changed
 from one session to the next. The views of release 1.0 were written before
 this change, with those arcs removed, so they give ``clk_ptx`` no arc. The
-views of release 1.1 and of layout 1.2a carry the arc, and the insertion table
+views of release 1.1 and of layouts 1.2a and 1.3a carry the arc, and the insertion table
 above reads it at the 4 fF of the constraints. `Peer link`_ gives the data
 window that sign-off checks at the pins.
 
@@ -566,9 +566,9 @@ paths inside the block to read up to 6 ps worse in flat timing than in the
 block timed alone. The block must therefore leave 6 ps of hold slack on every
 path between its registers.
 
-Layout 1.2a does not leave it on 8 paths at FF. Sign-off read 2.8 ps of
-hold slack at FF in every mode (release 1.0's layout 2c: 4.39 ps on four
-scan paths). The flow repairs hold to 10 ps after the tree and 12 ps on the
+Layout 1.3a does not leave it on 12 paths between registers at FF. Sign-off
+read 1.9 ps of hold slack at FF in every mode (release 1.0's layout 2c: 4.39
+ps on four scan paths). The flow repairs hold to 10 ps after the tree and 12 ps on the
 global routes, and 15 ps more on the input ports, and routing used up most
 of that margin on these paths. ``make clock-insertion`` also counts the paths under
 6 ps of hold slack in every mode and corner, timed on ``final.spef``, which
@@ -617,13 +617,13 @@ is not sign-off's own extraction:
 
 .. End of the hold table that scripts/clock_insertion.tcl writes
 
-On layout 1.2a, three of the 8 paths are scan paths into ``SI`` pins (4.83
-to 5.46 ps), which matter in scan shift only. Two are functional paths in
-PHY 1, from its first ingress stage to the second
-(``u_lane1.u_ingress.s1_block[115]``, 2.77 ps, as in sign-off) and from a
-gearbox slot to the word register (``u_lane1.u_write.g_slot[0].held[64]``,
-3.05 ps). Three run from the ``tod_count[46:44]`` pins to the board-count
-register (4.95 to 5.97 ps), so give those pins hold margin at the chip.
+On layout 1.3a, nine of the 12 paths between registers are scan paths into
+``SI`` pins (1.93 to 5.95 ps), which matter in scan shift only. The other
+three are functional: flip-flops of PHY 3's payload write data to the
+SRAM's ``wd_in`` pins (bits 168, 113 and 171, 3.48 to 5.74 ps). The three
+other endpoints in mode_a and mode_b run from ``scan_in[9]``, ``scan_in[10]``
+and ``scan_in[15]`` to ``SI`` pins, -0.26 to 4.80 ps on ``final.spef``, also
+used in scan shift only, where they do not fall under the margin.
 
 Until a layout leaves the margin, flat timing can show hold misses on these
 paths. If you time the chip with the Liberty views instead, note that they
@@ -637,8 +637,8 @@ Supplies and IR drop
 --------------------
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
-north-south M7 straps across the whole core, 23 for each net on layout
-1.2a (24 on release 1.0's wider layout 2c), 0.544 um wide and 10.8 um
+north-south M7 straps across the whole core, 23 for VDD and 24 for VSS on
+layout 1.3a (24 each on release 1.0's wider layout 2c), 0.544 um wide and 10.8 um
 apart, with the VSS straps 0.672 um west of the VDD straps. The grid below uses M1 and M2 rails and M5 and M6 straps,
 with a grid over each SRAM that joins its M4 pins and extra M5 pairs in the
 pin channels. Signal and supply routing stay on M1 to M7, so only M8 and M9
@@ -648,14 +648,16 @@ The static IR drop inside the block is limited to 2% of the supply on each
 rail. It is computed with every M7 strap held at the supply along its whole
 length, at the power of the sustained workload at TT, counting 5 mW for each
 payload SRAM and 1.5 mW for each control SRAM (the specification's figures,
-so the result is an estimate). On layout 1.2a it was 0.92% (6.42 mV) on VDD
-and 0.95% (6.67 mV) on VSS at 101.12 mW (layout 2c: 0.85% and 0.87%). The run record *Static IR drop in the pin channels* shows how the pin
+so the result is an estimate). On layout 1.3a it was 0.92% (6.44 mV) on VDD
+and 1.49% (10.44 mV) on VSS at 101.71 mW (layout 2c: 0.85% and 0.87%). The
+worst VSS node is under a clock leaf buffer in a short row segment at the
+west edge, 7 um inside the die. The run record *Static IR drop in the pin channels* shows how the pin
 channels are fed.
 
 The block is held to 2% alone, and the chip's own drop down to the M7 straps
 adds to it, so the chip's limit must be shared between your grid and the
-block. With a chip limit of 2% per rail, layout 1.2a's 0.95% leaves 1.05%
-for your grid. Land it on every M7 strap, along its length, so that the
+block. With a chip limit of 2% per rail, layout 1.3a's 1.49% on VSS leaves
+0.51% for your grid. Land it on every M7 strap, along its length, so that the
 straps stay close to the ideal supply that the block's figure assumes.
 
 Scan
@@ -673,7 +675,7 @@ are off the chains. In scan test:
   pin, with no hold check.
 - ``scan_enable`` also drives the test enable of every clock
   gate, so every gate passes its clock in shift, and the functional enable
-  decides in capture. Those 715 pins are inside the same 888.8 ps bound.
+  decides in capture. Those 710 pins are inside the same 888.8 ps bound.
 - Shift the clk_core chains on ``clk_scan`` and the others on their own
   clock ports.
 
@@ -681,7 +683,7 @@ Outside scan test every ``scan_out`` reads 0. Every scan flip-flop passes its
 scan input to ``QN`` inverted, so a chain of odd length inverts the pattern.
 ``scan.def`` gives the order of every chain.
 
-.. list-table:: Scan chains, layout 1.2a
+.. list-table:: Scan chains, layout 1.3a
    :header-rows: 1
 
    * - Chains
@@ -691,11 +693,12 @@ scan input to ``QN`` inverted, so a chain of odd length inverts the pattern.
    * - 0 to 15
      - clk_core
      - ``clk_scan``
-     - 932 each, except 931 in chain 0, 930 in chain 8 and 933 in chain 9
+     - 932 each, except 931 in chains 0, 8 and 12, 926 in chain 4, 938 in chain 5
+       and 933 in chain 11
    * - 16
      - clk_tod
      - ``clk_tod``
-     - 731
+     - 744
    * - 17
      - clk_prx
      - ``clk_prx``
@@ -712,7 +715,7 @@ Edge pin order
 ``flow/pins.tcl`` spreads them evenly along the edge, 3 um in from each
 corner. Place the neighbours' pins in the same order.
 
-.. list-table:: Edge pins, layout 1.2a
+.. list-table:: Edge pins, layout 1.3a
    :header-rows: 1
 
    * - Edge
@@ -748,8 +751,9 @@ corner. Place the neighbours' pins in the same order.
        ``scan_enable``, ``scan_in[18:0]``, ``scan_out[18:0]``
 
 The outline follows the synthesized area, at 53% and 1.4:1 with the same pin
-order on each edge. The die of layout 1.2a is 254.772 x 183.33 um (release
-1.1: 254.61 x 183.33 um, release 1.0: 261.036 x 187.65 um), and every pin
+order on each edge. The die of layout 1.3a is 254.826 x 183.06 um (layout
+1.2a: 254.772 x 183.33 um, release 1.1: 254.61 x 183.33 um, release 1.0:
+261.036 x 187.65 um), and every pin
 moves with the edges.
 ``handoff/flexe_deskew_pins.txt`` gives each pin's place. The three core
 clock pins sit at x = 124.7, 126.5 and 128.3 um on the south edge, beside

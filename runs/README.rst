@@ -222,6 +222,24 @@ Runs
      - 0
      - 0 (router and deck)
      - 12,597.5
+   * - layout 1.3a (RTL eeaf51b), from an empty folder, recorded run at e4d8eda: SIGNOFF PASS
+     - :doc:`release_1_3`
+     - GDS, hand-off views, full sign-off
+     - +6.7 (sign-off; +18.2 in mode_a)
+     - 0
+     - +1.9 (FF, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 12,560.5
+   * - layout 1.3a, ``make signoff`` at b3ca58f on its build: SIGNOFF PASS
+     - :doc:`release_1_3`
+     - full sign-off and the project's checks, no stage rebuilt
+     - +6.7 (sign-off; +18.2 in mode_a)
+     - 0
+     - +1.9 (FF, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 12,560.5
 
 Empty cells were not measured at that stage: there is no global route, so no
 overflow, and no detailed route, so no DRC count.
