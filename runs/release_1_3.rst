@@ -210,10 +210,9 @@ cases at SS and at FF (``tests/mode_switch/README.rst``, Results on layout
 1.3a): no mux pulse under 0.44 ns (0.4443 ns at SS, 0.4440 ns at FF), and
 realignment 3.62 us, 13.61 us with a late first mode B overhead block, and
 0.95 to 0.96 us in the restart cases, as on layout 1.2a. The two-unit test with unit 0 as layout 1.3a's
-routed netlist at SS passed ``mode_b_p100``: spread 0.80 ns, least epoch
-slack 27.20 ns and largest fill 975 blocks, as on layout 1.2a
-(``tests/two_unit/README.rst``). Its ``mode_a_p100`` case was still running
-when this record was written.
+routed netlist at SS passed both default cases with layout 1.2a's figures:
+spread 0.27 and 0.80 ns, least epoch slack 29.33 and 27.20 ns, largest fill
+1,011 and 975 blocks in modes A and B (``tests/two_unit/README.rst``).
 
 The RTL runs of the two tests, which hold the mends' own cases, passed:
 ``make two-unit`` (every spread within 1.16 ns, the cases that must fail
@@ -228,6 +227,9 @@ Not run
   made of it.
 - ``make mode-switch-no-delays`` and the two-unit netlist run with unit 1 as
   the routed netlist or at FF were not run on layout 1.3a.
+- The six mode-switch cases of the rate-change mend ran on the RTL only. Two
+  of them were started on layout 1.3a's netlist at SS and stopped after 35
+  minutes, 12 us into the simulation, to free the machine for other runs.
 - ``make held-reset-netlist`` was not run on layout 1.3a's netlists. On the
   RTL of eeaf51b, ``make held-reset`` passed all 21 cases in both modes.
 - The power estimate at synthesis and placement was not run.
