@@ -209,8 +209,9 @@ The mode switch test on layout 1.3a's netlist passed its eleven default
 cases at SS and at FF (``tests/mode_switch/README.rst``, Results on layout
 1.3a): no mux pulse under 0.44 ns (0.4443 ns at SS, 0.4440 ns at FF), and
 realignment 3.62 us, 13.61 us with a late first mode B overhead block, and
-0.95 to 0.96 us in the restart cases, as on layout 1.2a. The two-unit test with unit 0 as layout 1.3a's
-routed netlist at SS passed both default cases with layout 1.2a's figures:
+0.95 to 0.96 us in the restart cases, as on layout 1.2a. The two-unit
+test with unit 0 as layout 1.3a's routed netlist at SS passed both default
+cases with layout 1.2a's figures:
 spread 0.27 and 0.80 ns, least epoch slack 29.33 and 27.20 ns, largest fill
 1,011 and 975 blocks in modes A and B (``tests/two_unit/README.rst``).
 
