@@ -43,6 +43,7 @@ module align_ctrl #(
   output logic [47:0]      epoch,
   input  logic             clk_tod,
   input  logic             tod_rst_n,
+  input  logic [11:0]      tod_tick,
   output logic             tx_send,
   output logic             tx_has_timestamp,
   output logic [47:0]      tx_timestamp,
@@ -250,19 +251,19 @@ module align_ctrl #(
 
   // Hand the local latest to clk_tod
   logic        local_pulse;
-  logic [60:0] local_word;
+  logic [61:0] local_word;
   logic        local_arriving;
-  logic [60:0] local_arriving_word;
+  logic [61:0] local_arriving_word;
 
   held_data_sync #(
-    .WIDTH(61),
+    .WIDTH(62),
     .REPEAT_AFTER_RESET(1'b0)
   ) u_local (
     .scan_enable(scan_enable),
     .src_clk(clk),
     .src_rst_n(rst_n),
     .src_load(sent),
-    .src_data({release_delay, tag, (seen_next == 4'hF) && !failed_next, latest_next}),
+    .src_data({mode_b, release_delay, tag, (seen_next == 4'hF) && !failed_next, latest_next}),
     .src_busy(local_busy),
     .dst_clk(clk_tod),
     .dst_rst_n(tod_rst_n),
@@ -289,12 +290,14 @@ module align_ctrl #(
     .clk_tod(clk_tod),
     .rst_n(tod_rst_n),
     .rate_sel(rate_sel),
+    .tod_tick(tod_tick),
     .rx_reset(rx_reset),
     .local_pulse(local_pulse),
     .local_timestamp(local_word[47:0]),
     .local_has_timestamp(local_word[48]),
     .local_tag(local_word[50:49]),
     .local_delay(local_word[60:51]),
+    .local_rate(local_word[61]),
     .rx_timestamp_valid(rx_timestamp_valid),
     .rx_timestamp(rx_timestamp),
     .rx_none(rx_none),

@@ -5,11 +5,13 @@ module epoch_exchange (
   input  logic         clk_tod,
   input  logic         rst_n,
   input  logic         rate_sel,
+  input  logic [11:0]  tod_tick,
   input  logic         rx_reset,
   input  logic         local_pulse,
   input  logic [47:0]  local_timestamp,
   input  logic         local_has_timestamp,
   input  logic [1:0]   local_tag,
+  input  logic         local_rate,
   input  logic [9:0]   local_delay,
   input  logic         rx_timestamp_valid,
   input  logic [47:0]  rx_timestamp,
@@ -39,7 +41,9 @@ module epoch_exchange (
   logic        rate_held;
   logic        rate_change;
   logic [9:0]  rate_guard;
-  logic        voiding;
+  logic [11:0] change_tick;
+  logic [11:0] stamp_after_change;
+  logic        sister_old;
   logic        local_arrives;
   logic        sister_arrives;
   logic        candidate_valid;
@@ -64,12 +68,22 @@ module epoch_exchange (
   logic [4:0]   errors_sum;
   logic         send_errors;
 
-  // Void the positions of the old rate
+  // Drop the words of the old rate
   // At a rate change both units drop every position that is not yet paired,
-  // so that no word of the old rate pairs with one of the new rate. Sister
-  // words still on the link are dropped for RELEASE_DELAY ticks, which covers
-  // the link and both crossings. A unit that has sent no position since its
-  // reset does not know the delay and takes the longest.
+  // so that no word of the old rate pairs with one of the new rate. Each
+  // local word carries the rate at which clk_core closed its position, and a
+  // local word of another rate than the one seen here is dropped. The
+  // synchronizer here sees the change before any position of the new rate
+  // can reach clk_tod, which takes the clock mux's handover, the ingress
+  // stages and the local crossing. The time of day at the change is kept:
+  // for RELEASE_DELAY ticks, which cover the link and both crossings, a
+  // sister timestamp earlier than it, or a sister word without one, is of
+  // the old rate and dropped. The sister sends a 2'b11 word of the new rate
+  // only after the 4,096-cycle timer of a position opened after its change,
+  // later than 1,023 ticks. A unit that has sent no position since its reset
+  // does not know the delay and takes the longest. Within that time a sister
+  // timestamp lies less than 2,048 ticks from the change, so the low 12 bits
+  // compare it.
   sync_cell u_rate_sync (
     .clk(clk_tod),
     .d(rate_sel),
@@ -92,11 +106,20 @@ module epoch_exchange (
     end
   end
 
-  assign voiding = rate_change || (rate_guard != '0);
+  always_ff @(posedge clk_tod) begin
+    if (!rst_n) begin
+      change_tick <= '0;
+    end else if (rate_change) begin
+      change_tick <= tod_tick;
+    end
+  end
+
+  assign stamp_after_change = rx_timestamp[11:0] - change_tick;
+  assign sister_old = rate_change || ((rate_guard != '0) && (rx_none || stamp_after_change[11]));
 
   // Offer the sister word that arrives now ahead of the stored one
-  assign local_arrives = local_pulse && !voiding;
-  assign sister_arrives = (rx_timestamp_valid || rx_none) && !voiding;
+  assign local_arrives = local_pulse && (local_rate == rate_seen);
+  assign sister_arrives = (rx_timestamp_valid || rx_none) && !sister_old;
   assign candidate_valid = sister_arrives || sister_valid;
   assign candidate_none = sister_arrives ? rx_none : sister_none;
   assign candidate_latest = sister_arrives ? rx_timestamp : sister_latest;
@@ -113,7 +136,7 @@ module epoch_exchange (
   // A position sent without a timestamp still takes the sister word that
   // answers it and gives no epoch. Left alone, that word would pair with the
   // next local latest when it comes within 1,024 ticks (a restarted lock).
-  assign pair = local_valid && candidate_valid && !voiding;
+  assign pair = local_valid && candidate_valid && !rate_change;
   assign pair_epoch = pair && local_timed && !candidate_none && near;
   assign taken = pair_epoch ? result_load : pair;
   assign pair_far = pair && local_timed && !candidate_none && !near;
@@ -151,11 +174,14 @@ module epoch_exchange (
   end
 
   always_ff @(posedge clk_tod) begin
-    if (!rst_n || rx_reset || rate_change) begin
+    if (!rst_n || rx_reset) begin
       local_valid <= 1'b0;
       local_age <= '0;
     end else if (local_arrives) begin
       local_valid <= 1'b1;
+      local_age <= '0;
+    end else if (rate_change) begin
+      local_valid <= 1'b0;
       local_age <= '0;
     end else begin
       if (taken) begin

@@ -62,6 +62,7 @@ module flexe_deskew #(
   logic [47:0] tod;
   logic        tod_valid;
   logic        tod_jump;
+  logic [11:0] tod_tick;
 
   logic             write_slot;
   logic [1:0]       release_count;
@@ -314,6 +315,7 @@ module flexe_deskew #(
     .clk_tod(clk_tod),
     .tod_rst_n(tod_rst_n_sync),
     .tod_count(tod_count),
+    .tod_tick(tod_tick),
     .clk(clk_core),
     .rst_n(tod_core_rst_n),
     .tod(tod),
@@ -363,6 +365,7 @@ module flexe_deskew #(
     .epoch(epoch),
     .clk_tod(clk_tod),
     .tod_rst_n(tod_rst_n_sync),
+    .tod_tick(tod_tick),
     .tx_send(tx_send),
     .tx_has_timestamp(tx_has_timestamp),
     .tx_timestamp(tx_timestamp),

@@ -34,6 +34,9 @@ module mode_switch_tb;
   bit      sister = 0;
   real     sister_lead_ns = 0.0;
   real     sister_new_lead_ns = 0.0;
+  real     sister_link_ns = 0.0;
+  real     sister_switch_lag_ns = 0.0;
+  real     tod_reset_ns = -1.0;
   string   skews = "";
   real     switch_in_position_ns = 0.0;
   bit      place_in_position = 0;
@@ -49,6 +52,7 @@ module mode_switch_tb;
   logic pclk = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_other_n = 1'b0;
+  logic rst_tod_pulse_n = 1'b1;
   logic rate_sel = 1'b0;
   logic [47:0] tod_count = 48'h0000_89AB_0000;
   logic pll_a_run = 1'b1;
@@ -361,7 +365,7 @@ module mode_switch_tb;
     .clk_prx     (clk_prx),
     .pclk        (pclk),
     .rst_core_n  (rst_core_n),
-    .rst_tod_n   (rst_other_n),
+    .rst_tod_n   (rst_other_n && rst_tod_pulse_n),
     .rst_prx_n   (rst_other_n),
     .presetn     (rst_other_n),
     .rate_sel    (rate_sel),
@@ -659,11 +663,13 @@ module mode_switch_tb;
   endtask
 
   // Send one sister pair that reaches prx at a given time
+  // The pair carries the time of day sister_link_ns before it reaches prx,
+  // rounded to whole ticks, which is the sister's latest overhead block.
   task automatic send_sister_pair(input realtime arrive, output logic [47:0] stamp);
     #(arrive - $realtime);
     @(posedge clk_prx);
     #0.3;
-    stamp = tod_count;
+    stamp = tod_count - 48'($rtoi(sister_link_ns / 3.2 + 0.5));
     sister_data = {2'b01, 6'd0, stamp[47:24]};
     sister_valid = 1'b1;
     @(posedge clk_prx);
@@ -677,16 +683,19 @@ module mode_switch_tb;
 
   // Answer every position from a sister whose latest PHY leads the unit's
   // by sister_lead_ns, or by sister_new_lead_ns in the new mode (a negative
-  // lead lags). The sister's old streams stop at the switch as well, so it
-  // answers only the old positions that it completed before the switch.
+  // lead lags). Its words reach prx sister_link_ns after its latest PHY
+  // gave the overhead block. The sister's old streams stop at its own
+  // switch, sister_switch_lag_ns after the unit's, so it answers only the
+  // old positions that it completed before that, and with a link delay
+  // those words can arrive after the switch.
   logic [47:0] sister_new_stamp [$];
 
   task automatic run_sister();
     logic [47:0] stamp;
-    for (longint k = 0; latest_overhead(0, k) - sister_lead_ns < switch_ns; k++)
-      send_sister_pair(latest_overhead(0, k) - sister_lead_ns, stamp);
+    for (longint k = 0; latest_overhead(0, k) - sister_lead_ns < switch_ns + sister_switch_lag_ns; k++)
+      send_sister_pair(latest_overhead(0, k) - sister_lead_ns + sister_link_ns, stamp);
     for (longint k = 0; ; k++) begin
-      send_sister_pair(latest_overhead(1, k) - sister_new_lead_ns, stamp);
+      send_sister_pair(latest_overhead(1, k) - sister_new_lead_ns + sister_link_ns, stamp);
       sister_new_stamp.push_back(stamp);
     end
   endtask
@@ -900,6 +909,9 @@ module mode_switch_tb;
     sister = $value$plusargs("sister_lead_ns=%f", sister_lead_ns);
     sister_new_lead_ns = sister_lead_ns;
     void'($value$plusargs("sister_new_lead_ns=%f", sister_new_lead_ns));
+    void'($value$plusargs("sister_link_ns=%f", sister_link_ns));
+    void'($value$plusargs("sister_switch_lag_ns=%f", sister_switch_lag_ns));
+    void'($value$plusargs("tod_reset_ns=%f", tod_reset_ns));
     void'($value$plusargs("skews_ns=%s", skews));
     place_in_position = $value$plusargs("switch_in_position_ns=%f", switch_in_position_ns);
     void'($value$plusargs("check_epoch=%d", check_epoch));
@@ -936,6 +948,18 @@ module mode_switch_tb;
     if (sister)
       fork
         run_sister();
+      join_none
+
+    // Pulse rst_tod_n for 200 ns, released tod_reset_ns before the switch
+    if (tod_reset_ns >= 0.0)
+      fork
+        begin
+          #(switch_ns - tod_reset_ns - 200.0 - $realtime);
+          rst_tod_pulse_n = 1'b0;
+          #200;
+          rst_tod_pulse_n = 1'b1;
+          note($sformatf("rst_tod_n released %0.0f ns before the switch", tod_reset_ns));
+        end
       join_none
 
     // Release the resets, then measure pulses from the first steady cycles

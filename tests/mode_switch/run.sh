@@ -216,6 +216,58 @@ run_named_case() {
         +first_position=1 +positions=1 +check_epoch=1
       ;;
 
+    # The first new overhead blocks come 60 to 85 ns after the switch, so
+    # the position's words reach clk_tod within RELEASE_DELAY ticks of it.
+    # The switch comes 21 ns after the last old overhead block, and the
+    # sister's words take 34 ns, so its word for that old position arrives
+    # after the switch as well. The sister lags 10 ns in the new mode, so
+    # its word sets the epoch, and its old word, paired instead, would give
+    # the unit's own timestamp.
+    early_new_position_b_to_a)
+      run_case $name +from_b=1 +skews_ns=0,6,9,0 +switch_in_position_ns=30 +first_overhead_ns=62 \
+        +sister_lead_ns=0 +sister_new_lead_ns=-10 +sister_link_ns=34 +first_position=1 +positions=1 +check_epoch=1
+      ;;
+    early_new_position_a_to_b)
+      run_case $name +skews_ns=0,8,25,0 +switch_in_position_ns=30 +first_overhead_ns=60 \
+        +sister_lead_ns=0 +sister_new_lead_ns=-10 +sister_link_ns=34 +first_position=1 +positions=1 +check_epoch=1
+      ;;
+
+    # rst_tod_n is released 1 us before the switch, with no position since,
+    # so the unit does not know RELEASE_DELAY. The first new overhead blocks
+    # come 1.5 us after the switch.
+    tod_reset_new_position_a_to_b | tod_reset_new_position_b_to_a)
+      run_case $name +from_b=$from_b +skew_step_ns=64 +switch_in_position_ns=2000 +tod_reset_ns=1000 \
+        +first_overhead_ns=1500 +sister_lead_ns=0 +sister_new_lead_ns=-10 +sister_link_ns=34 +first_position=1 \
+        +positions=1 +check_epoch=1
+      ;;
+
+    # The switch comes 5 ns (mode A) or 8 ns (mode B) after the unit's last
+    # old overhead block, so the unit's word for that position reaches
+    # clk_tod after clk_tod has seen the change. The sister leads by 100 ns
+    # in the new mode, so its first new word comes while that old word would
+    # still wait, and the unit's own timestamp sets the epoch.
+    old_own_word_at_switch_a_to_b)
+      run_case $name +skews_ns=0,6,9,0 +switch_in_position_ns=14 +first_overhead_ns=1000 +sister_lead_ns=0 \
+        +sister_new_lead_ns=100 +sister_link_ns=34 +first_position=1 +positions=1 +check_epoch=1
+      ;;
+    old_own_word_at_switch_b_to_a)
+      run_case $name +from_b=1 +skews_ns=0,6,9,0 +switch_in_position_ns=17 +first_overhead_ns=1000 \
+        +sister_lead_ns=0 +sister_new_lead_ns=100 +sister_link_ns=34 +first_position=1 +positions=1 +check_epoch=1
+      ;;
+
+    # The sister's rate_sel changes 3 ns after the unit's, and its last old
+    # overhead block comes 2 ns after the unit's switch, so its word for that
+    # position carries a time of day after the switch. The unit's change
+    # comes one to two ticks after its time of day at the switch, so the
+    # word is still older than the change and dropped. The first new
+    # position comes 200 ns later and the sister's word for it sets the
+    # epoch, so the old word, paired instead, would give the unit's own.
+    sister_old_block_after_switch_a_to_b | sister_old_block_after_switch_b_to_a)
+      run_case $name +from_b=$from_b +skews_ns=0,0,0,0 +switch_in_position_ns=20 +first_overhead_ns=200 \
+        +sister_lead_ns=-22 +sister_switch_lag_ns=3 +sister_new_lead_ns=-10 +sister_link_ns=34 +first_position=1 \
+        +positions=1 +check_epoch=1
+      ;;
+
     # Leave out the reset after PLL A stops high, which must leave clk_core stuck
     pll_a_stop_high_no_reset)
       if run_case $name +first_b_overhead_ns=3000 +limit_ns=25000; then
@@ -237,7 +289,10 @@ if [ -z "$NETLIST" ]; then
   CASES=${CASES:-"clean clean_late pll_a_stop_high pll_a_stop_low core_reset pll_a_stop_high_no_reset
     pll_b_stop_high_restart pll_b_stop_low_restart pll_a_stop_high_restart pll_a_stop_low_restart
     old_expected_a_to_b old_expected_b_to_a open_position_a_to_b open_position_b_to_a
-    unpaired_sister_word_a_to_b unpaired_sister_word_b_to_a unpaired_own_word_a_to_b unpaired_own_word_b_to_a"}
+    unpaired_sister_word_a_to_b unpaired_sister_word_b_to_a unpaired_own_word_a_to_b unpaired_own_word_b_to_a
+    early_new_position_a_to_b early_new_position_b_to_a tod_reset_new_position_a_to_b tod_reset_new_position_b_to_a
+    old_own_word_at_switch_a_to_b old_own_word_at_switch_b_to_a sister_old_block_after_switch_a_to_b
+    sister_old_block_after_switch_b_to_a"}
 else
   CASES=${CASES:-"clean_late old_expected_a_to_b old_expected_b_to_a clean pll_a_stop_high pll_a_stop_low core_reset
     pll_b_stop_high_restart pll_b_stop_low_restart pll_a_stop_high_restart pll_a_stop_low_restart"}
