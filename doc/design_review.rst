@@ -423,3 +423,38 @@ Layout 1.3a carries the fixes below.
        45: both words of the first new position reach the exchange just after
        the guard, and an old sister word arrives inside it. The unit aligns at
        that position at its epoch, and fails with a guard 16 ticks longer
+
+Words of the new rate at a rate change (layout 1.3b)
+----------------------------------------------------
+
+The fix of DR-33 told the words of the old rate from those of the new rate
+by their arrival time alone. Layout 1.3b carries the fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-34
+     - medium
+     - A position of the new rate whose words reached clk_tod within
+       ``RELEASE_DELAY`` ticks of a rate change (1,023 ticks after
+       ``rst_tod_n``) was dropped with the words of the old rate, and the unit
+       aligned one overhead period late (13.3 us after the switch with the first
+       new overhead blocks 62 to 71 ns after it).
+     - Each local position crosses to clk_tod with its rate, and a position of
+       another rate than clk_tod sees is dropped. For ``RELEASE_DELAY`` ticks
+       after the change clk_tod drops only the sister words without a timestamp
+       or with a timestamp earlier than its time of day at the change
+       (specification, Exchange). Both units must take ``rate_sel`` from one
+       source (integration notes, Mode switch).
+     - mode-switch cases ``early_new_position_*`` and
+       ``tod_reset_new_position_*`` on the RTL, aligned at the first new
+       position at its epoch, each failing on the RTL of layout 1.3a; cases
+       ``old_own_word_at_switch_*`` (fail with the rate of local positions
+       ignored) and ``sister_old_block_after_switch_*`` (fail with the sister
+       timestamp test removed)

@@ -110,7 +110,13 @@ Follow these steps to move between mode A and mode B:
 1. Start the incoming PLL. Its side of the mux is enabled through
    synchronizers that it clocks itself, so clk_core resumes only once it runs.
 2. Change ``rate_sel``. It may change at any time, because it passes a
-   two-flop synchronizer in each PLL domain and in clk_core.
+   two-flop synchronizer in each PLL domain, in clk_core and in clk_tod.
+   Drive the ``rate_sel`` of both units of a group from one source, so that
+   both see the change together: a unit tells the sister's peer words of the
+   old mode by a timestamp earlier than its own change, and a sister whose
+   last old overhead block still arrives 4 ns or more after the unit's
+   switch can have its word for that position paired with the first new
+   position (specification, Exchange).
 3. Keep the outgoing PLL running for at least 4 of its own cycles after the
    change. The mux stops the outgoing clock on its low phase and then starts
    the new one on its low phase.
@@ -120,7 +126,9 @@ Follow these steps to move between mode A and mode B:
    the required two overhead periods (26.2 us). A switch that falls between
    the overhead blocks of one position still leaves the first new position
    aligned (7.17 us with the first mode B overhead blocks 6.8 us after the
-   switch).
+   switch), and so does a first new position that comes soon after the
+   switch (0.24 us with the first mode A overhead blocks 62 to 71 ns after
+   it).
 
 ``RELEASE_DELAY`` depends on the mode (see `Release delay`_). Up to a link of
 about 85 ns the mode B value also serves mode A, so one value can stay

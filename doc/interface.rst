@@ -564,9 +564,10 @@ least 4 of its cycles after the change. The mux then stops the outgoing clock
 on its low phase and starts the new one on its low phase, so no pulse at the
 mux output is shorter than the high or low phase of either PLL. The unit drops
 its alignment on a change and aligns again at the first overhead position of
-the new mode. A position that some PHYs had opened before the change is
-forgotten, and peer words of the old mode are never paired with words of the
-new mode (specification, Exchange). If the outgoing PLL stops early, low or high, a pulse of
+the new mode, however soon its overhead blocks come. A position that some
+PHYs had opened before the change is forgotten, and peer words of the old
+mode are never paired with words of the new mode, provided that both units
+of a group take ``rate_sel`` from one source (specification, Exchange). If the outgoing PLL stops early, low or high, a pulse of
 ``rst_core_n`` frees the mux and clk_core resumes from the selected PLL. A PLL
 that stopped this way must not restart before that pulse, because its side of
 the mux still holds the old enable and would pass the restarted clock. The

@@ -444,17 +444,45 @@ exchanged, so it is released without an epoch.
 A rate change ends every position of the old rate in both units. The
 controller forgets a position that is still open, and the lanes that had not
 given its overhead block open a new position with their first overhead block
-of the new rate. In clk_tod, where ``rate_sel`` passes a two-flop synchronizer
-of its own, the unit drops its local latest and any stored sister word that
-are not yet paired. For ``RELEASE_DELAY`` ticks after the change it also drops
-the sister words that arrive and its own positions that reach clk_tod, because
-``RELEASE_DELAY`` covers the link and both crossings, so a word that the
-sister sent before its own change has arrived by then. A unit that has sent no
-position since ``rst_tod_n`` does not know the delay and waits 1,023 ticks.
+of the new rate. Each position crosses to clk_tod with the rate at which the
+controller closed it. In clk_tod, where ``rate_sel`` passes a two-flop
+synchronizer of its own, the unit drops its local latest and any stored
+sister word that are not yet paired, and keeps the time of day at the change.
+From then on it drops a position of its own whose rate is not the one that
+clk_tod sees. The synchronizer in clk_tod sees the change before any position
+of the new rate can reach it, since that takes the clock mux's handover, the
+ingress stages and the crossing. For ``RELEASE_DELAY`` ticks after the change
+(1,023 ticks when the unit has sent no position since ``rst_tod_n`` and does
+not know the delay) it drops a sister word that carries no timestamp or a
+timestamp earlier than the time of day at the change. ``RELEASE_DELAY``
+covers the link and both crossings, so a word that the sister sent before its
+own change has arrived by then, and a ``2'b11`` word of the new rate comes
+only after the 4,096-cycle timer of a position opened after the change, which
+is longer. Within that time a sister timestamp lies less than 2,048 ticks
+from the change, so the low 12 bits of the two compare them. Every word of
+the new rate, whenever it reaches clk_tod, is exchanged as any other, so the
+unit aligns at the first position of the new rate.
+
 Both units apply the same rule, so no word of the old rate is paired with one
-of the new rate, and the first position of the new rate is exchanged as any
-other. A position of the new rate that reaches clk_tod within that time is
-dropped as well, and the unit aligns at the next position.
+of the new rate, as long as both see ``rate_sel`` change together. The time of
+day that clk_tod keeps is one or two ticks after the one at the pin change,
+and a position that the controller closes before its own synchronizer sees
+the change carries an earlier timestamp. Two limits follow, both measured in
+the mode-switch test on the RTL:
+
+- A sister whose change comes later, and which completes an old position in
+  between, sends a word that counts as new once its timestamp reaches the
+  time of day kept here, and that word can pair with the unit's first new
+  position. The sister's word was still dropped with its last old overhead
+  block 2 ns after the unit's switch, and was paired from 4 ns (mode B to A)
+  and 6 ns (mode A to B). Both units must therefore take ``rate_sel`` from
+  one source (integration notes, Mode switch).
+- A position of the new rate whose timestamp comes before the time of day
+  kept here is dropped as well, and the unit aligns at the next position.
+  The unit's own first new timestamp came up to one tick before the time of
+  day at the switch with the first new overhead blocks 6 ns after it, and two
+  ticks after it from 10 ns, so only overhead blocks within about 10 ns of the
+  switch on every PHY can lose their position this way.
 
 Release delay
 ~~~~~~~~~~~~~
