@@ -47,6 +47,10 @@ if [ -z "$NETLIST" ]; then
   fi
   SIM=("$BUILD/obj/mode_switch_sim")
   NETLIST_ARGS=()
+  if [ "${BUILD_ONLY:-0}" = 1 ]; then
+    echo "mode_switch: built $BUILD/obj/mode_switch_sim"
+    exit 0
+  fi
   echo "mode_switch on the RTL${RTL_REVISION:+ of $RTL_REVISION}" > "$SUMMARY"
 else
   PROBE=${PROBE:-u_dut.u_clock_reset__u_scan_mux__u_join.Y}
