@@ -771,12 +771,12 @@ clock pins and the port registers on the four edges are not gated.
      - reset
    * - ``u_align_ctrl.u_local.gen_held_gate.u_held_gate``
      - clk_core
-     - 61
+     - 62
      - a position is sent
      - data
    * - ``u_align_ctrl.u_local.gen_dst_data_gate.u_dst_data_gate``
      - clk_tod
-     - 61
+     - 62
      - a position is delivered
      - reset
    * - ``u_align_ctrl.u_exchange.u_local_gate``
@@ -1010,7 +1010,7 @@ Crossings
      - held data with request and acknowledge; valid flag synchronized
    * - clk_core
      - clk_tod
-     - local latest timestamp and tag
+     - local latest timestamp, tag, ``RELEASE_DELAY`` and rate
      - held data with request and acknowledge
    * - clk_prx
      - clk_tod
