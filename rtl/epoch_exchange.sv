@@ -90,11 +90,16 @@ module epoch_exchange (
     .q(rate_seen)
   );
 
+  // The change is not gated with the reset, which every register that it
+  // clears takes first. In shift the reset comes straight from its port, and
+  // through the change it reached the pairing logic, whose depth then set
+  // that port's 888.8 ps bound. The two flip-flops follow rate_sel through
+  // the reset, so no change is left over when it ends.
   always_ff @(posedge clk_tod) begin
     rate_held <= rate_seen;
   end
 
-  assign rate_change = (rate_seen != rate_held) && rst_n;
+  assign rate_change = rate_seen != rate_held;
 
   always_ff @(posedge clk_tod) begin
     if (!rst_n) begin
