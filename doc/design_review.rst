@@ -457,4 +457,6 @@ by their arrival time alone. Layout 1.3b carries the fix below.
        position at its epoch, each failing on the RTL of layout 1.3a; cases
        ``old_own_word_at_switch_*`` (fail with the rate of local positions
        ignored) and ``sister_old_block_after_switch_*`` (fail with the sister
-       timestamp test removed)
+       timestamp test removed); bench run ``test=tod_jump,release_max,rate_guard``,
+       whose sister word stamped before the change is taken just after the guard
+       and dropped by a guard 16 ticks longer

@@ -435,3 +435,34 @@ is now caught, and the anchored flag and the SEC-DED range check stay the
 two survivors. The copy with the mutant ran the new test alone and in the whole
 run ``tod_jump,release_max,rate_guard``, which fails with the same four
 errors. The copy without the guard ran the new test alone.
+
+Survivor on the RTL of layout 1.3b
+----------------------------------
+
+``signoff run --only lock,design,bench,coverage,mutants -j 4`` on the RTL of
+ceb01e0 (the mend of the rate-change rule before its reset term was taken
+out in 0bb9f6e) caught 29 of 30 mutants again (coverage 100% of lines), and
+the same guard mutant survived, with the other two survivors of layout
+1.3a's draw::
+
+   survivor 102 (control): rtl/epoch_exchange.sv:103: bit 4 of '(local_delay == '0) ? 10'h3FF : local_delay' stuck at 1, in the logic of u_align_ctrl.u_exchange.rate_guard (Yosys's $mux, pin Y, bit 4 of 10)
+
+The guard now drops only sister words without a timestamp or with a
+timestamp earlier than the time of day at the change, and the unit's own
+positions no longer depend on it. In the first change of the ``rate_guard``
+test the sister's pair carried a timestamp after the change, which is taken
+inside the guard as well, so a guard 16 ticks longer changed nothing. The
+test now gives that pair a timestamp 4 ticks before the unit's change, as
+from a sister whose own change came earlier. It still reaches the exchange
+just after the guard, where it is taken, and a guard 16 ticks longer drops
+it. The bench built against a copy of the RTL of 0bb9f6e with the guard's
+load value ORed with ``10'h010`` fails the first change, and the present RTL
+passes (``+test=rate_guard``)::
+
+   BENCH ERROR at 18311.500 ns: no overhead release within 13.1 us: first position after the rate change
+   BENCH ERROR at 18485.263 ns: first alignment first mode A position with the sister's word just after the guard at position 2, position 1 expected: a PHY locks at its first overhead block with a passing CRC (Overhead lock)
+   BENCH FAIL (2 errors)
+
+The second change, with an old sister word inside the guard, now passes on
+that copy: the longer guard drops nothing that the unit's first new position
+needs.
