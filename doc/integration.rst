@@ -21,7 +21,7 @@ Liberty view, an SDF file and the SDC of every mode and corner under
 .. note::
 
    Every figure on this page that comes from a layout names it. They are
-   from layout 1.3a of the run record *Layout 1.3a* (RTL and flow eeaf51b),
+   from layout 1.3b of the run record *Layout 1.3b* (RTL and flow 0bb9f6e),
    unless a figure names release 1.0's layout 2c of the run record *Closure,
    second round*. Take every
    timing figure from the views of the layout that you integrate.
@@ -98,8 +98,8 @@ The PLLs must deliver a 50% duty cycle at the block's pins. In mode A each
 phase of PLL A is 444.4 ps and no pulse at the clock mux output may be
 shorter than 0.44 ns. The mux is allowed 2 ps of difference between its rise
 and fall delays, so any duty-cycle error at the pin must fit in the rest of
-the 4.4 ps. On layout 1.3a the mux takes 0.41 ps at worst, and the shortest
-steady high phase is 444.04 ps with a perfect PLL, so a duty-cycle error of
+the 4.4 ps. On layout 1.3b the mux takes 0.38 ps at worst, and the shortest
+steady phase is 444.02 ps with a perfect PLL, so a duty-cycle error of
 up to about 4 ps at the pin still keeps every pulse above the floor.
 
 Mode switch
@@ -276,8 +276,8 @@ from the pin to its synchronizers, with no hold check. ``test_mode`` is a
 static pin, 1 only in scan test. In shift, ``scan_enable`` is bounded in the
 same way as those inputs (see `Scan`_).
 
-On layout 1.3a every port path met its budget in sign-off, and every
-clk_core port register was within 16.4 ps of the mean arrival, against
+On layout 1.3b every port path met its budget in sign-off, and every
+clk_core port register was within 23.7 ps of the mean arrival, against
 the 44.4 ps (5% of the period) that sign-off allows in mode_a (layout 2c:
 11.5 ps).
 
@@ -294,29 +294,29 @@ therefore fit in what the transmitter leaves of the window.
 
 .. Begin of the peer link table that scripts/clock_insertion.tcl writes
 
-.. list-table:: Peer link timing at the block's pins, layout 1.3a of runs/release_1_3.rst, flow eeaf51b, worse of mode_a and mode_b
+.. list-table:: Peer link timing at the block's pins, layout 1.3b of runs/layout_1_3b.rst, flow 0bb9f6e, worse of mode_a and mode_b
    :header-rows: 1
 
    * - Figure
      - Value (ps)
      - From
    * - earliest data change after the ``clk_ptx`` edge
-     - 93.5
+     - 89.5
      - output hold slack at FF
    * - latest data change after the ``clk_ptx`` edge
-     - 377.2
-     - 1,280 ps less the output setup slack of 902.8 ps at SS
+     - 389.8
+     - 1,280 ps less the output setup slack of 890.2 ps at SS
    * - data may lag the forwarded clock by up to
-     - 902.8
+     - 890.2
      - the same setup slack
    * - data may lead the forwarded clock by up to
-     - 93.5
+     - 89.5
      - the same hold slack
    * - receiver setup slack beyond the window
-     - 1623.3
+     - 1620.9
      - input setup slack at SS
    * - receiver hold slack beyond the window
-     - 16.5
+     - 19.6
      - input hold slack at FF
 
 .. End of the peer link table that scripts/clock_insertion.tcl writes
@@ -382,10 +382,10 @@ Clock insertion delay
 You balance the chip's clocks against the block's trees. The clk_core tree
 starts at ``clk_pll_a``, ``clk_pll_b`` or ``clk_scan`` and passes both muxes
 and a hand-built trunk to 14 region taps. Its targets are at most 350 ps of
-insertion and 80 ps of skew at SS in mode_a and mode_b. On layout 1.3a the
-project's clock check read 340.6 ps of insertion in mode_a and 344.1 ps in
-mode_b, and 66.3 ps of skew, which spans the SRAM clock pins that are
-scheduled about 33 ps early. Some flip-flops sit below a
+insertion and 80 ps of skew at SS in mode_a and mode_b. On layout 1.3b the
+project's clock check read 327.0 ps of insertion in mode_a and 331.2 ps in
+mode_b, and 70.7 ps of skew, which spans the SRAM clock pins that are
+scheduled about 38 ps early. Some flip-flops sit below a
 clock gate in place of a leaf buffer, at the same depth of the tree, so the
 tables hold them like any other flip-flop.
 
@@ -415,7 +415,7 @@ SRAM clock pins
 
 .. Begin of the insertion tables that scripts/clock_insertion.tcl writes
 
-.. list-table:: clk_core insertion delay, rising edge, layout 1.3a of runs/release_1_3.rst, flow eeaf51b
+.. list-table:: clk_core insertion delay, rising edge, layout 1.3b of runs/layout_1_3b.rst, flow 0bb9f6e
    :header-rows: 1
 
    * - Mode (clock port)
@@ -427,48 +427,48 @@ SRAM clock pins
      - SRAM clock pins (ps)
    * - ``mode_a`` (``clk_pll_a``)
      - SS
-     - 231.8 to 314.3
-     - 220.2 to 330.0
-     - 301.8
-     - 274.3
-     - 220.2 to 278.1
+     - 217.8 to 301.5
+     - 206.9 to 316.6
+     - 288.2
+     - 262.5
+     - 206.9 to 256.1
    * - ``mode_a`` (``clk_pll_a``)
      - FF
-     - 147.8 to 205.4
-     - 140.4 to 215.7
-     - 194.9
-     - 179.0
-     - 140.4 to 171.8
+     - 140.6 to 201.1
+     - 133.5 to 211.1
+     - 189.5
+     - 174.3
+     - 133.5 to 166.5
    * - ``mode_b`` (``clk_pll_b``)
      - SS
-     - 231.9 to 316.4
-     - 220.3 to 332.3
-     - 304.0
-     - 275.4
-     - 220.3 to 280.3
+     - 218.7 to 304.1
+     - 207.7 to 319.3
+     - 291.0
+     - 264.3
+     - 207.7 to 258.9
    * - ``mode_b`` (``clk_pll_b``)
      - FF
-     - 147.1 to 205.9
-     - 139.8 to 216.2
-     - 195.4
-     - 178.9
-     - 139.8 to 172.3
+     - 140.1 to 201.7
+     - 133.1 to 211.8
+     - 190.1
+     - 174.4
+     - 133.1 to 167.2
    * - ``shift`` (``clk_scan``)
      - SS
-     - 203.6 to 282.8
-     - 193.4 to 297.0
-     - 268.7
-     - 244.5
-     - 193.4 to 245.0
+     - 194.5 to 273.7
+     - 184.8 to 287.3
+     - 259.0
+     - 236.9
+     - 184.8 to 226.9
    * - ``shift`` (``clk_scan``)
      - FF
-     - 132.5 to 188.7
-     - 125.8 to 198.1
-     - 177.3
-     - 163.0
-     - 125.8 to 154.3
+     - 127.1 to 185.9
+     - 120.7 to 195.2
+     - 173.6
+     - 160.0
+     - 120.7 to 150.6
 
-.. list-table:: Insertion delay of the other clocks, rising edge, mode_a, layout 1.3a of runs/release_1_3.rst, flow eeaf51b
+.. list-table:: Insertion delay of the other clocks, rising edge, mode_a, layout 1.3b of runs/layout_1_3b.rst, flow 0bb9f6e
    :header-rows: 1
 
    * - Clock port
@@ -478,43 +478,43 @@ SRAM clock pins
      - Budget reference (ps)
    * - ``clk_tod``
      - SS
-     - 109.6 to 141.5
-     - 104.1 to 148.6
-     - 125.6
+     - 94.6 to 134.9
+     - 89.9 to 141.6
+     - 114.7
    * - ``clk_tod``
      - FF
-     - 76.3 to 99.3
-     - 72.5 to 104.3
-     - 87.4
+     - 65.0 to 93.6
+     - 61.8 to 98.3
+     - 80.8
    * - ``clk_prx``
      - SS
-     - 61.5 to 90.9
-     - 58.4 to 95.5
-     - 80.9
+     - 56.8 to 88.2
+     - 54.0 to 92.6
+     - 76.3
    * - ``clk_prx``
      - FF
-     - 43.3 to 63.3
-     - 41.1 to 66.5
-     - 56.2
+     - 39.3 to 59.6
+     - 37.3 to 62.6
+     - 51.5
    * - ``pclk``
      - SS
-     - 75.5 to 110.9
-     - 71.7 to 116.5
-     - 95.8
+     - 80.9 to 110.9
+     - 76.8 to 116.4
+     - 97.1
    * - ``pclk``
      - FF
-     - 53.0 to 77.5
-     - 50.4 to 81.3
-     - 66.1
+     - 55.7 to 76.4
+     - 52.9 to 80.3
+     - 66.9
    * - ``clk_ptx`` (output, from ``clk_tod``)
      - SS
-     - 114.1 rising, 127.5 falling, with 4 fF
-     - 106.8 to 120.2 at the port driver
+     - 117.3 rising, 130.1 falling, with 4 fF
+     - 109.8 to 123.6 at the port driver
      -
    * - ``clk_ptx`` (output, from ``clk_tod``)
      - FF
-     - 69.9 rising, 74.4 falling, with 4 fF
-     - 65.1 to 73.3 at the port driver
+     - 71.0 rising, 75.3 falling, with 4 fF
+     - 66.2 to 74.5 at the port driver
      -
 
 .. End of the insertion tables that scripts/clock_insertion.tcl writes
@@ -536,25 +536,25 @@ time the peer link's transmit side against it. The arc is the same in every
 mode. Like the other output arcs, it holds the late delay without derates, as
 a table over the load on the pin:
 
-.. list-table:: ``clk_tod`` to ``clk_ptx`` in the views of layout 1.3a in ``handoff/``, with 4 fF on the pin
+.. list-table:: ``clk_tod`` to ``clk_ptx`` in the views of layout 1.3b in ``handoff/``, with 4 fF on the pin
    :header-rows: 1
 
    * - Corner
      - Rising (ps)
      - Falling (ps)
    * - SS
-     - 114.1
-     - 127.5
+     - 117.3
+     - 130.1
    * - FF
-     - 69.9
-     - 74.4
+     - 71.0
+     - 75.3
 
 ``flow/views.tcl`` writes the views with ``clk_ptx`` read as a plain output
 of clk_tod. With the generated clock of the constraints on that port, the
 timer relates the pin's arcs to ``clk_ptx`` itself, and their values changed
 from one session to the next. The views of release 1.0 were written before
 this change, with those arcs removed, so they give ``clk_ptx`` no arc. The
-views of release 1.1 and of layouts 1.2a and 1.3a carry the arc, and the insertion table
+views of release 1.1 and of layouts 1.2a, 1.3a and 1.3b carry the arc, and the insertion table
 above reads it at the 4 fF of the constraints. `Peer link`_ gives the data
 window that sign-off checks at the pins.
 
@@ -574,9 +574,9 @@ paths inside the block to read up to 6 ps worse in flat timing than in the
 block timed alone. The block must therefore leave 6 ps of hold slack on every
 path between its registers.
 
-Layout 1.3a does not leave it on 12 paths between registers at FF. Sign-off
-read 1.9 ps of hold slack at FF in every mode (release 1.0's layout 2c: 4.39
-ps on four scan paths). The flow repairs hold to 10 ps after the tree and 12 ps on the
+Layout 1.3b does not leave it on five scan paths between registers at FF.
+Sign-off read 3.7 ps of hold slack at FF in every mode (release 1.0's layout
+2c: 4.39 ps on four scan paths). The flow repairs hold to 10 ps after the tree and 12 ps on the
 global routes, and 15 ps more on the input ports, and routing used up most
 of that margin on these paths. ``make clock-insertion`` also counts the paths under
 6 ps of hold slack in every mode and corner, timed on ``final.spef``, which
@@ -584,7 +584,7 @@ is not sign-off's own extraction:
 
 .. Begin of the hold table that scripts/clock_insertion.tcl writes
 
-.. list-table:: Hold endpoints under 6 ps of slack, layout 1.3a of runs/release_1_3.rst, flow eeaf51b
+.. list-table:: Hold endpoints under 6 ps of slack, layout 1.3b of runs/layout_1_3b.rst, flow 0bb9f6e
    :header-rows: 1
 
    * - Mode and corner
@@ -593,45 +593,45 @@ is not sign-off's own extraction:
      - Of them between registers
      - Worst between registers (ps)
    * - ``mode_a`` SS
-     - 24.07
+     - 17.78
      - 0
      - 0
      - none
    * - ``mode_a`` FF
-     - 0.85
-     - 15
-     - 12
-     - 1.93
+     - 2.29
+     - 7
+     - 5
+     - 3.7
    * - ``mode_b`` SS
-     - 21.91
+     - 17.78
      - 0
      - 0
      - none
    * - ``mode_b`` FF
-     - -0.26
-     - 15
-     - 12
-     - 1.93
+     - 2.29
+     - 7
+     - 5
+     - 3.7
    * - ``shift`` SS
-     - 25.94
+     - 17.78
      - 0
      - 0
      - none
    * - ``shift`` FF
-     - 1.93
-     - 12
-     - 12
-     - 1.93
+     - 2.29
+     - 6
+     - 5
+     - 3.7
 
 .. End of the hold table that scripts/clock_insertion.tcl writes
 
-On layout 1.3a, nine of the 12 paths between registers are scan paths into
-``SI`` pins (1.93 to 5.95 ps), which matter in scan shift only. The other
-three are functional: flip-flops of PHY 3's payload write data to the
-SRAM's ``wd_in`` pins (bits 168, 113 and 171, 3.48 to 5.74 ps). The three
-other endpoints in mode_a and mode_b run from ``scan_in[9]``, ``scan_in[10]``
-and ``scan_in[15]`` to ``SI`` pins, -0.26 to 4.80 ps on ``final.spef``, also
-used in scan shift only, where they do not fall under the margin.
+On layout 1.3b all five paths between registers under the margin are scan
+paths into ``SI`` pins (3.70 to 5.79 ps: four from the time-of-day offset's
+held word into ``u_tod_sync`` and one in PHY 1's write word), which matter
+in scan shift only; no functional path between registers is under it. The
+two other endpoints in mode_a and mode_b run from ``scan_in[9]`` and
+``scan_in[18]`` to ``SI`` pins, 2.29 to 4.93 ps on ``final.spef``, also used
+in scan shift only.
 
 Until a layout leaves the margin, flat timing can show hold misses on these
 paths. If you time the chip with the Liberty views instead, note that they
@@ -645,8 +645,9 @@ Supplies and IR drop
 --------------------
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
-north-south M7 straps across the whole core, 23 for VDD and 24 for VSS on
-layout 1.3a (24 each on release 1.0's wider layout 2c), 0.544 um wide and 10.8 um
+north-south M7 straps across the whole core, 23 each on layout 1.3b (23 for
+VDD and 24 for VSS on layout 1.3a, 24 each on release 1.0's wider layout 2c),
+0.544 um wide and 10.8 um
 apart, with the VSS straps 0.672 um west of the VDD straps. The grid below uses M1 and M2 rails and M5 and M6 straps,
 with a grid over each SRAM that joins its M4 pins and extra M5 pairs in the
 pin channels. Signal and supply routing stay on M1 to M7, so only M8 and M9
@@ -656,16 +657,16 @@ The static IR drop inside the block is limited to 2% of the supply on each
 rail. It is computed with every M7 strap held at the supply along its whole
 length, at the power of the sustained workload at TT, counting 5 mW for each
 payload SRAM and 1.5 mW for each control SRAM (the specification's figures,
-so the result is an estimate). On layout 1.3a it was 0.92% (6.44 mV) on VDD
-and 1.49% (10.44 mV) on VSS at 101.71 mW (layout 2c: 0.85% and 0.87%). The
-worst VSS node is under a clock leaf buffer in a short row segment at the
-west edge, 7 um inside the die. The run record *Static IR drop in the pin channels* shows how the pin
+so the result is an estimate). On layout 1.3b it was 0.97% (6.78 mV) on VDD
+and 0.94% (6.61 mV) on VSS at 101.86 mW (layout 1.3a: 0.92% and 1.49%;
+layout 2c: 0.85% and 0.87%). The worst nodes of both rails are in PHY 1's
+ingress port registers at the west edge, 6.5 to 6.7 um inside the die. The run record *Static IR drop in the pin channels* shows how the pin
 channels are fed.
 
 The block is held to 2% alone, and the chip's own drop down to the M7 straps
 adds to it, so the chip's limit must be shared between your grid and the
-block. With a chip limit of 2% per rail, layout 1.3a's 1.49% on VSS leaves
-0.51% for your grid. Land it on every M7 strap, along its length, so that the
+block. With a chip limit of 2% per rail, layout 1.3b's 0.97% on VDD leaves
+1.03% for your grid. Land it on every M7 strap, along its length, so that the
 straps stay close to the ideal supply that the block's figure assumes.
 
 Scan
@@ -691,7 +692,7 @@ Outside scan test every ``scan_out`` reads 0. Every scan flip-flop passes its
 scan input to ``QN`` inverted, so a chain of odd length inverts the pattern.
 ``scan.def`` gives the order of every chain.
 
-.. list-table:: Scan chains, layout 1.3a
+.. list-table:: Scan chains, layout 1.3b
    :header-rows: 1
 
    * - Chains
@@ -701,12 +702,11 @@ scan input to ``QN`` inverted, so a chain of odd length inverts the pattern.
    * - 0 to 15
      - clk_core
      - ``clk_scan``
-     - 932 each, except 931 in chains 0, 8 and 12, 926 in chain 4, 938 in chain 5
-       and 933 in chain 11
+     - 932 each, except 931 in chain 0, 930 in chain 4 and 934 in chain 5
    * - 16
      - clk_tod
      - ``clk_tod``
-     - 744
+     - 757
    * - 17
      - clk_prx
      - ``clk_prx``
@@ -723,7 +723,7 @@ Edge pin order
 ``flow/pins.tcl`` spreads them evenly along the edge, 3 um in from each
 corner. Place the neighbours' pins in the same order.
 
-.. list-table:: Edge pins, layout 1.3a
+.. list-table:: Edge pins, layout 1.3b
    :header-rows: 1
 
    * - Edge
@@ -744,13 +744,13 @@ corner. Place the neighbours' pins in the same order.
    * - north
      - M5
      - 117
-     - 2.127 um
+     - 2.126 um
      - west to east: ``tod_count[47:0]``, ``clk_tod``, ``prx_data[31:0]``,
        ``prx_valid``, ``clk_prx``, ``ptx_data[31:0]``, ``ptx_valid``, ``clk_ptx``
    * - south
      - M5
      - 138
-     - 1.803 um
+     - 1.802 um
      - west to east: ``pclk``, ``presetn``, ``paddr[11:0]``, ``psel``, ``penable``,
        ``pwrite``, ``pwdata[31:0]``, ``pstrb[3:0]``, ``pprot[2:0]``,
        ``prdata[31:21]``, then ``clk_pll_a``, ``clk_pll_b``, ``clk_scan``, then
@@ -759,8 +759,9 @@ corner. Place the neighbours' pins in the same order.
        ``scan_enable``, ``scan_in[18:0]``, ``scan_out[18:0]``
 
 The outline follows the synthesized area, at 53% and 1.4:1 with the same pin
-order on each edge. The die of layout 1.3a is 254.826 x 183.06 um (layout
-1.2a: 254.772 x 183.33 um, release 1.1: 254.61 x 183.33 um, release 1.0:
+order on each edge. The die of layout 1.3b is 254.718 x 183.33 um (layout
+1.3a: 254.826 x 183.06 um, layout 1.2a: 254.772 x 183.33 um, release 1.1:
+254.61 x 183.33 um, release 1.0:
 261.036 x 187.65 um), and every pin
 moves with the edges.
 ``handoff/flexe_deskew_pins.txt`` gives each pin's place. The three core

@@ -240,6 +240,33 @@ Runs
      - 0
      - 0 (router and deck)
      - 12,560.5
+   * - first layout of the rate-change mend (RTL ceb01e0), stopped in global routing
+     - :doc:`layout_1_3b`
+     - global route repair; shift path from ``rst_tod_n`` into the exchange 76 ps over
+     - -76.2 (test pins free, global routes)
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - layout 1.3b (RTL 0bb9f6e), from an empty folder, recorded run at 4918c14: SIGNOFF PASS
+     - :doc:`layout_1_3b`
+     - GDS, hand-off views, full sign-off
+     - +15.8 (sign-off, mode_a; +47.0 in shift)
+     - 0
+     - +3.7 (FF, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 12,553.1
+   * - layout 1.3b, ``make signoff`` at d37809c on its build: SIGNOFF PASS
+     - :doc:`layout_1_3b`
+     - full sign-off and the project's checks, no stage rebuilt
+     - +15.8 (sign-off, mode_a; +47.0 in shift)
+     - 0
+     - +3.7 (FF, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 12,553.1
 
 Empty cells were not measured at that stage: there is no global route, so no
 overflow, and no detailed route, so no DRC count.
