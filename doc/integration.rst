@@ -111,12 +111,10 @@ Follow these steps to move between mode A and mode B:
    synchronizers that it clocks itself, so clk_core resumes only once it runs.
 2. Change ``rate_sel``. It may change at any time, because it passes a
    two-flop synchronizer in each PLL domain, in clk_core and in clk_tod.
-   Drive the ``rate_sel`` of both units of a group from one source, so that
-   both see the change together: a unit tells the sister's peer words of the
-   old mode by a timestamp earlier than its own change, and a sister whose
-   last old overhead block still arrives 4 ns or more after the unit's
-   switch can have its word for that position paired with the first new
-   position (specification, Exchange).
+   Drive the ``rate_sel`` of both units of a group from one source. Each
+   peer word carries the mode of its position, and a unit drops the sister's
+   words of the other mode, so a sister that changes long before the unit
+   loses its first word of the new mode (specification, Exchange).
 3. Keep the outgoing PLL running for at least 4 of its own cycles after the
    change. The mux stops the outgoing clock on its low phase and then starts
    the new one on its low phase.

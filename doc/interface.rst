@@ -246,25 +246,32 @@ between words. Each word is self-identifying:
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 15 70
+   :widths: 13 12 12 63
 
    * - Bits 31:30
-     - Bits 29:24
+     - Bit 29
+     - Bits 28:24
      - Bits 23:0
    * - 2'b01
+     - mode
      - 0
      - bits 47:24 of the latest local timestamp of an overhead position
    * - 2'b10
+     - mode
      - 0
      - bits 23:0 of the same timestamp; always sent in the clk_tod cycle after
        the 2'b01 word
    * - 2'b11
+     - mode
      - 0
      - no timestamp: the sender had no complete set of four timestamps for the
        position
    * - 2'b00
      - 0
+     - 0
      - not sent
+
+Bit 29 gives the mode of the overhead position: 0 for mode A, 1 for mode B.
 
 A receiver takes a timestamp only from a 2'b01 word followed, as the next word
 in the receive order, by a 2'b10 word. The 2'b10 word pairs with the 2'b01
@@ -273,7 +280,9 @@ Anything else is dropped and counted in ``PEER_ERRORS``. A 2'b01 word followed
 by a new 2'b01 word is dropped and counted, and the new word starts the pair.
 A pair whose timestamp is 2,048 ticks or more from the unit's own latest fails
 the 2,048-tick test and gives no epoch, and it is not counted in
-``PEER_ERRORS``.
+``PEER_ERRORS``. A pair takes the mode of its 2'b01 word. A pair or a 2'b11
+word whose mode is not the one that ``rate_sel`` selects is dropped without
+being counted.
 
 Release and alignment at the egress
 -----------------------------------
@@ -565,9 +574,10 @@ on its low phase and starts the new one on its low phase, so no pulse at the
 mux output is shorter than the high or low phase of either PLL. The unit drops
 its alignment on a change and aligns again at the first overhead position of
 the new mode, however soon its overhead blocks come. A position that some
-PHYs had opened before the change is forgotten, and peer words of the old
-mode are never paired with words of the new mode, provided that both units
-of a group take ``rate_sel`` from one source (specification, Exchange). If the outgoing PLL stops early, low or high, a pulse of
+PHYs had opened before the change is forgotten, blocks that the outgoing PLL
+passes after the change count as blocks of the old mode, and peer words of
+the old mode are never paired with words of the new mode (specification,
+Exchange). Both units of a group must take ``rate_sel`` from one source. If the outgoing PLL stops early, low or high, a pulse of
 ``rst_core_n`` frees the mux and clk_core resumes from the selected PLL. A PLL
 that stopped this way must not restart before that pulse, because its side of
 the mux still holds the old enable and would pass the restarted clock. The

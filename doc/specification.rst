@@ -441,48 +441,41 @@ Exchange
 A peer-link reset (``rst_prx_n`` or ``rst_tod_n``) drops the position being
 exchanged, so it is released without an epoch.
 
-A rate change ends every position of the old rate in both units. The
-controller forgets a position that is still open, and the lanes that had not
-given its overhead block open a new position with their first overhead block
-of the new rate. Each position crosses to clk_tod with the rate at which the
-controller closed it. In clk_tod, where ``rate_sel`` passes a two-flop
-synchronizer of its own, the unit drops its local latest and any stored
-sister word that are not yet paired, and keeps the time of day at the change.
-From then on it drops a position of its own whose rate is not the one that
-clk_tod sees. The synchronizer in clk_tod sees the change before any position
-of the new rate can reach it, since that takes the clock mux's handover, the
-ingress stages and the crossing. For ``RELEASE_DELAY`` ticks after the change
-(1,023 ticks when the unit has sent no position since ``rst_tod_n`` and does
-not know the delay) it drops a sister word that carries no timestamp or a
-timestamp earlier than the time of day at the change. ``RELEASE_DELAY``
-covers the link and both crossings, so a word that the sister sent before its
-own change has arrived by then, and a ``2'b11`` word of the new rate comes
-only after the 4,096-cycle timer of a position opened after the change, which
-is longer. Within that time a sister timestamp lies less than 2,048 ticks
-from the change, so the low 12 bits of the two compare them. Every word of
-the new rate, whenever it reaches clk_tod, is exchanged as any other, so the
-unit aligns at the first position of the new rate.
+A rate change ends every position of the old rate in both units. The mux
+passes two or three edges of the outgoing PLL after ``rate_sel`` changes, and
+the blocks that they take are of the old rate, so every clk_core edge is
+marked with the PLL that gave it. A flip-flop on clk_core samples the B
+side's enable, which is 0 at every PLL A edge that the mux passes and 1 at
+every PLL B edge, because each enable changes only on its own PLL's falling
+edge and only after the other side's enable has fallen. Two more flip-flops
+carry the mark beside the blocks to the lane walk at I1 and to the timestamps
+at I2. A lane walks the blocks of the outgoing PLL with its old lock and
+spacing, and walks the first blocks of the new PLL from a cleared lock, as
+after a reset, with the spacing of the new rate.
 
-Both units apply the same rule, so no word of the old rate is paired with one
-of the new rate, as long as both see ``rate_sel`` change together. The time of
-day that clk_tod keeps is one or two ticks after the one at the pin change,
-and a position that the controller closes before its own synchronizer sees
-the change carries an earlier timestamp. Two limits follow, both measured in
-the mode-switch test on the RTL:
+The controller forgets an open position when the mark at I2 changes and when
+its own synchronized ``rate_sel`` (``mode_b``) changes, and the lanes that had
+not given its overhead block open a new position with their first overhead
+block of the new rate. A position closes and crosses to clk_tod only when its
+blocks came from the PLL that ``mode_b`` selects, so overhead blocks that the
+outgoing PLL takes after the change open or complete no position of the new
+rate, give no peer word and anchor no release. Each position crosses to
+clk_tod with its rate, and every peer word carries the rate in bit 29.
 
-- A sister whose change comes later, and which completes an old position in
-  between, sends a word that counts as new once its timestamp reaches the
-  time of day kept here, and that word can pair with the unit's first new
-  position. The sister's word was still dropped with its last old overhead
-  block 2 ns after the unit's switch, and was paired from 4 ns (mode B to A)
-  and 6 ns (mode A to B). Both units must therefore take ``rate_sel`` from
-  one source (integration notes, Mode switch).
-- A position of the new rate whose timestamp comes before the time of day
-  kept here is dropped as well, and the unit aligns at the next position.
-  The unit's own first new timestamp came up to one tick before the time of
-  day at the switch with the first new overhead blocks 6 ns after it, and two
-  ticks after it from 10 ns, so only overhead blocks within about 10 ns of the
-  switch on every PHY can lose their position this way.
+In clk_tod, where ``rate_sel`` passes a two-flop synchronizer of its own, the
+unit drops its local latest and any stored sister word that are not yet
+paired. From then on it drops a position of its own and a sister word whose
+rate is not the one that clk_tod sees. The synchronizer in clk_tod sees the
+change before any position of the new rate can reach it, since that takes the
+clock mux's handover, the ingress stages and the crossing. Every word of the
+new rate is exchanged as any other, however soon after the change its
+overhead blocks came, so the unit aligns at the first position of the new
+rate. Both units apply the same rule, so no word of the old rate is paired
+with one of the new rate. A sister word of the new rate that reaches clk_tod
+before the unit's own synchronizer sees the change is dropped too, which
+cannot happen when both units take ``rate_sel`` from one source (integration
+notes, Mode switch), because that word passes the sister's handover, ingress
+stages, crossing and transmit register and the link first.
 
 Release delay
 ~~~~~~~~~~~~~
@@ -683,6 +676,11 @@ its enable fell, high or low, the clear still forces that side's AND gate to
 0, and the selected side starts through its synchronizer. An ICG cell is not
 used here, because its latch keeps the old enable while a stopped clock stays
 high.
+
+A scan flip-flop on clk_core samples the B side's enable to mark each core
+edge with its PLL (see Exchange). In mode B its path starts on a falling edge
+of PLL B and ends half a period later at the tree's insertion delay. In mode A
+the enable is 0, and in scan test the path is not timed.
 
 A second mux selects ``clk_scan`` when ``test_mode`` is 1. The mux flip-flops
 use asynchronous-clear cells and are kept off the scan chains. In mode A each

@@ -7,6 +7,7 @@ module align_ctrl #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             rate_sel,
+  input  logic             edge_from_b,
   input  logic [47:0]      tod,
   input  logic             tod_valid,
   input  logic             enable,
@@ -43,14 +44,15 @@ module align_ctrl #(
   output logic [47:0]      epoch,
   input  logic             clk_tod,
   input  logic             tod_rst_n,
-  input  logic [11:0]      tod_tick,
   output logic             tx_send,
   output logic             tx_has_timestamp,
   output logic [47:0]      tx_timestamp,
+  output logic             tx_rate,
   input  logic             rx_reset,
   input  logic             rx_timestamp_valid,
   input  logic [47:0]      rx_timestamp,
   input  logic             rx_none,
+  input  logic             rx_rate,
   input  logic [1:0]       rx_errors
 );
 
@@ -76,6 +78,10 @@ module align_ctrl #(
 
   // Timestamp collection
   logic [47:0]       stamp_now;
+  logic              walked_from_b;
+  logic              stamped_from_b;
+  logic              previous_from_b;
+  logic              keep_open;
   logic              position_open;
   logic [3:0]        position_seen;
   logic              position_failed;
@@ -190,16 +196,27 @@ module align_ctrl #(
     end
   end
 
+  // Carry the PLL of each edge to the lanes' timestamp stage
+  // The bit of the blocks at I1 and at I2, as in every lane.
+  always_ff @(posedge clk) begin
+    walked_from_b <= edge_from_b;
+    stamped_from_b <= walked_from_b;
+    previous_from_b <= stamped_from_b;
+  end
+
   // Collect one overhead position
   // A position closes when all four lanes have seen its overhead block, or
   // after 4,096 cycles with the missing lanes counted as giving no timestamp.
   // The close launches the crossing in the cycle that the last lane's
   // registers show its timestamp, to keep the peer word within 8 ticks. The
   // path from the lane registers is an OR, a compare and the load enable.
-  assign seen_next = (position_open ? position_seen : 4'd0) | oh_seen;
-  assign failed_next = (position_open && position_failed) || (|(oh_seen & ~oh_crc_ok));
+  // A change of PLL at I2 forgets the open position, because its missing
+  // lanes give their next overhead block at the new rate.
+  assign keep_open = position_open && (stamped_from_b == previous_from_b);
+  assign seen_next = (keep_open ? position_seen : 4'd0) | oh_seen;
+  assign failed_next = (keep_open && position_failed) || (|(oh_seen & ~oh_crc_ok));
   assign latest_next = (|oh_seen) ? stamp_now : position_latest;
-  assign close = (seen_next == 4'hF) || (position_open && (position_timer == 12'hFFF));
+  assign close = (seen_next == 4'hF) || (keep_open && (position_timer == 12'hFFF));
 
   // The latest timestamp also loads in the closing cycle, where it is not
   // used again: a new position opens only with a lane seen, which replaces
@@ -229,17 +246,19 @@ module align_ctrl #(
       position_latest <= latest_next;
       position_timer <= '0;
     end else begin
-      position_open <= 1'b1;
+      position_open <= keep_open || (|oh_seen);
       position_seen <= seen_next;
       position_failed <= failed_next;
       position_latest <= latest_next;
-      position_timer <= position_timer + 12'd1;
+      position_timer <= (keep_open ? position_timer : 12'd0) + 12'd1;
     end
   end
 
   // Send a position only when the crossing is free, which it is unless
   // clk_tod is in reset
-  assign sent = close && tod_valid && !rate_change && !local_busy;
+  // Blocks that the outgoing PLL takes after mode_b has changed close no
+  // position of the new mode.
+  assign sent = close && tod_valid && !rate_change && !local_busy && (stamped_from_b == mode_b);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -279,6 +298,7 @@ module align_ctrl #(
   assign tx_send = local_arriving;
   assign tx_has_timestamp = local_arriving_word[48];
   assign tx_timestamp = local_arriving_word[47:0];
+  assign tx_rate = local_arriving_word[61];
 
   // Pair with the sister on clk_tod
   logic         result_load;
@@ -290,7 +310,6 @@ module align_ctrl #(
     .clk_tod(clk_tod),
     .rst_n(tod_rst_n),
     .rate_sel(rate_sel),
-    .tod_tick(tod_tick),
     .rx_reset(rx_reset),
     .local_pulse(local_pulse),
     .local_timestamp(local_word[47:0]),
@@ -301,6 +320,7 @@ module align_ctrl #(
     .rx_timestamp_valid(rx_timestamp_valid),
     .rx_timestamp(rx_timestamp),
     .rx_none(rx_none),
+    .rx_rate(rx_rate),
     .rx_errors(rx_errors),
     .result_load(result_load),
     .result_data(result_word),

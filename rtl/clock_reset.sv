@@ -14,6 +14,7 @@ module clock_reset (
   input  logic clk_prx,
   input  logic pclk,
   output logic clk_core,
+  output logic edge_from_b,
   output logic core_rst_n,
   output logic tod_rst_n_sync,
   output logic prx_rst_n_sync,
@@ -171,6 +172,15 @@ module clock_reset (
     .B(gated_b_n),
     .Y(pll_clk)
   );
+
+  // Mark each clk_core edge with the PLL that gave it
+  // B's enable reads 0 at every PLL A edge that the mux passes and 1 at every
+  // PLL B edge, because each enable changes only on its own PLL's falling edge
+  // and only after the other side's enable has fallen. In mode B the path is
+  // half a PLL B period plus the tree's insertion delay.
+  always_ff @(posedge clk_core) begin
+    edge_from_b <= enable_b;
+  end
 
   // Select the scan clock in test mode
   clock_mux u_scan_mux (

@@ -5,7 +5,6 @@ module epoch_exchange (
   input  logic         clk_tod,
   input  logic         rst_n,
   input  logic         rate_sel,
-  input  logic [11:0]  tod_tick,
   input  logic         rx_reset,
   input  logic         local_pulse,
   input  logic [47:0]  local_timestamp,
@@ -16,6 +15,7 @@ module epoch_exchange (
   input  logic         rx_timestamp_valid,
   input  logic [47:0]  rx_timestamp,
   input  logic         rx_none,
+  input  logic         rx_rate,
   input  logic [1:0]   rx_errors,
   output logic         result_load,
   output logic [103:0] result_data,
@@ -40,9 +40,6 @@ module epoch_exchange (
   logic        rate_seen;
   logic        rate_held;
   logic        rate_change;
-  logic [9:0]  rate_guard;
-  logic [11:0] change_tick;
-  logic [11:0] stamp_after_change;
   logic        sister_old;
   logic        local_arrives;
   logic        sister_arrives;
@@ -71,19 +68,11 @@ module epoch_exchange (
   // Drop the words of the old rate
   // At a rate change both units drop every position that is not yet paired,
   // so that no word of the old rate pairs with one of the new rate. Each
-  // local word carries the rate at which clk_core closed its position, and a
-  // local word of another rate than the one seen here is dropped. The
-  // synchronizer here sees the change before any position of the new rate
-  // can reach clk_tod, which takes the clock mux's handover, the ingress
-  // stages and the local crossing. The time of day at the change is kept:
-  // for RELEASE_DELAY ticks, which cover the link and both crossings, a
-  // sister timestamp earlier than it, or a sister word without one, is of
-  // the old rate and dropped. The sister sends a 2'b11 word of the new rate
-  // only after the 4,096-cycle timer of a position opened after its change,
-  // later than 1,023 ticks. A unit that has sent no position since its reset
-  // does not know the delay and takes the longest. Within that time a sister
-  // timestamp lies less than 2,048 ticks from the change, so the low 12 bits
-  // compare it.
+  // local word and each sister word carries the rate of its position, and a
+  // word of another rate than the one seen here is dropped. The synchronizer
+  // here sees the change before any position of the new rate can reach
+  // clk_tod, which takes the clock mux's handover, the ingress stages and the
+  // local crossing.
   sync_cell u_rate_sync (
     .clk(clk_tod),
     .d(rate_sel),
@@ -100,27 +89,7 @@ module epoch_exchange (
   end
 
   assign rate_change = rate_seen != rate_held;
-
-  always_ff @(posedge clk_tod) begin
-    if (!rst_n) begin
-      rate_guard <= '0;
-    end else if (rate_change) begin
-      rate_guard <= (local_delay == '0) ? 10'h3FF : local_delay;
-    end else if (rate_guard != '0) begin
-      rate_guard <= rate_guard - 10'd1;
-    end
-  end
-
-  always_ff @(posedge clk_tod) begin
-    if (!rst_n) begin
-      change_tick <= '0;
-    end else if (rate_change) begin
-      change_tick <= tod_tick;
-    end
-  end
-
-  assign stamp_after_change = rx_timestamp[11:0] - change_tick;
-  assign sister_old = rate_change || ((rate_guard != '0) && (rx_none || stamp_after_change[11]));
+  assign sister_old = rate_change || (rx_rate != rate_seen);
 
   // Offer the sister word that arrives now ahead of the stored one
   assign local_arrives = local_pulse && (local_rate == rate_seen);

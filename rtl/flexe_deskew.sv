@@ -54,6 +54,7 @@ module flexe_deskew #(
 );
 
   logic clk_core;
+  logic edge_from_b;
   logic core_rst_n;
   logic tod_rst_n_sync;
   logic prx_rst_n_sync;
@@ -62,7 +63,6 @@ module flexe_deskew #(
   logic [47:0] tod;
   logic        tod_valid;
   logic        tod_jump;
-  logic [11:0] tod_tick;
 
   logic             write_slot;
   logic [1:0]       release_count;
@@ -112,7 +112,9 @@ module flexe_deskew #(
   logic        rx_timestamp_valid;
   logic [47:0] rx_timestamp;
   logic        rx_none;
+  logic        rx_rate;
   logic [1:0]  rx_errors;
+  logic        tx_rate;
 
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
@@ -132,6 +134,7 @@ module flexe_deskew #(
     .clk_prx(clk_prx),
     .pclk(pclk),
     .clk_core(clk_core),
+    .edge_from_b(edge_from_b),
     .core_rst_n(core_rst_n),
     .tod_rst_n_sync(tod_rst_n_sync),
     .prx_rst_n_sync(prx_rst_n_sync),
@@ -169,7 +172,7 @@ module flexe_deskew #(
     .ing_valid(ing0_valid),
     .egr_block(egr0_block),
     .egr_valid(egr0_valid),
-    .mode_b(mode_b),
+    .edge_from_b(edge_from_b),
     .tod(tod),
     .tod_valid(tod_valid),
     .write_slot(write_slot),
@@ -207,7 +210,7 @@ module flexe_deskew #(
     .ing_valid(ing1_valid),
     .egr_block(egr1_block),
     .egr_valid(egr1_valid),
-    .mode_b(mode_b),
+    .edge_from_b(edge_from_b),
     .tod(tod),
     .tod_valid(tod_valid),
     .write_slot(write_slot),
@@ -245,7 +248,7 @@ module flexe_deskew #(
     .ing_valid(ing2_valid),
     .egr_block(egr2_block),
     .egr_valid(egr2_valid),
-    .mode_b(mode_b),
+    .edge_from_b(edge_from_b),
     .tod(tod),
     .tod_valid(tod_valid),
     .write_slot(write_slot),
@@ -283,7 +286,7 @@ module flexe_deskew #(
     .ing_valid(ing3_valid),
     .egr_block(egr3_block),
     .egr_valid(egr3_valid),
-    .mode_b(mode_b),
+    .edge_from_b(edge_from_b),
     .tod(tod),
     .tod_valid(tod_valid),
     .write_slot(write_slot),
@@ -315,7 +318,6 @@ module flexe_deskew #(
     .clk_tod(clk_tod),
     .tod_rst_n(tod_rst_n_sync),
     .tod_count(tod_count),
-    .tod_tick(tod_tick),
     .clk(clk_core),
     .rst_n(tod_core_rst_n),
     .tod(tod),
@@ -329,6 +331,7 @@ module flexe_deskew #(
     .clk(clk_core),
     .rst_n(align_rst_n),
     .rate_sel(rate_sel),
+    .edge_from_b(edge_from_b),
     .tod(tod),
     .tod_valid(tod_valid),
     .enable(enable),
@@ -365,14 +368,15 @@ module flexe_deskew #(
     .epoch(epoch),
     .clk_tod(clk_tod),
     .tod_rst_n(tod_rst_n_sync),
-    .tod_tick(tod_tick),
     .tx_send(tx_send),
     .tx_has_timestamp(tx_has_timestamp),
     .tx_timestamp(tx_timestamp),
+    .tx_rate(tx_rate),
     .rx_reset(rx_reset),
     .rx_timestamp_valid(rx_timestamp_valid),
     .rx_timestamp(rx_timestamp),
     .rx_none(rx_none),
+    .rx_rate(rx_rate),
     .rx_errors(rx_errors)
   );
 
@@ -385,6 +389,7 @@ module flexe_deskew #(
     .tx_send(tx_send),
     .tx_has_timestamp(tx_has_timestamp),
     .tx_timestamp(tx_timestamp),
+    .tx_rate(tx_rate),
     .ptx_data(ptx_data),
     .ptx_valid(ptx_valid),
     .clk_ptx(clk_ptx),
@@ -396,6 +401,7 @@ module flexe_deskew #(
     .rx_timestamp_valid(rx_timestamp_valid),
     .rx_timestamp(rx_timestamp),
     .rx_none(rx_none),
+    .rx_rate(rx_rate),
     .rx_errors(rx_errors)
   );
 

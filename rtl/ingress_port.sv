@@ -7,7 +7,7 @@ module ingress_port (
   input  logic         scan_enable,
   input  logic [131:0] ing_block,
   input  logic [1:0]   ing_valid,
-  input  logic         mode_b,
+  input  logic         edge_from_b,
   input  logic [47:0]  tod,
   input  logic         tod_valid,
   output logic [131:0] block,
@@ -49,6 +49,7 @@ module ingress_port (
   logic [1:0]       s1_valid;
   logic [1:0]       s1_pattern;
   logic [1:0]       s1_match;
+  logic             s1_from_b;
 
   for (genvar i = 0; i < 2; i++) begin : g_block
     crc16_check u_crc (
@@ -75,6 +76,7 @@ module ingress_port (
     s1_pattern <= pattern;
     s1_match[0] <= early_sum[0] == late_sum[0];
     s1_match[1] <= early_sum[1] == late_sum[1];
+    s1_from_b <= edge_from_b;
   end
 
   // I2 lock and marker
@@ -96,7 +98,7 @@ module ingress_port (
   logic [14:0] spacing;
   logic [14:0] remaining_next;
   logic [1:0]  expected_next;
-  logic        mode_seen;
+  logic        s2_from_b;
   logic        rate_change;
 
   for (genvar i = 0; i < 2; i++) begin : g_check
@@ -104,13 +106,24 @@ module ingress_port (
     assign bad_crc[i] = s1_valid[i] && s1_pattern[i] && !s1_match[i];
   end
 
+  // Start the lock anew on a rate change
+  // The blocks carry the PLL of the edge that took them, so blocks of the old
+  // rate that the outgoing PLL takes after the change are still walked with
+  // the old lock. The first blocks of the new rate are walked from the cleared
+  // state, as after a reset, and locked by their first overhead block.
+  always_ff @(posedge clk) begin
+    s2_from_b <= s1_from_b;
+  end
+
+  assign rate_change = s1_from_b != s2_from_b;
+
   // Walk both blocks in arrival order
   // Every passing overhead block starts the count anew and is marked and
   // timestamped. One that is not at the expected position breaks the lock for
   // a cycle, so that the controller drops an alignment built on the old one.
   always_comb begin
-    locked_next = locked_q;
-    missed_next = missed_q;
+    locked_next = locked_q && !rate_change;
+    missed_next = missed_q && !rate_change;
     broken = 1'b0;
     restarted = 1'b0;
     restart_index = 1'b0;
@@ -149,16 +162,7 @@ module ingress_port (
 
   // Count blocks to the expected position
   assign count = {1'b0, s1_valid[0]} + {1'b0, s1_valid[1]};
-  assign spacing = mode_b ? SPACING_B : SPACING_A;
-
-  // Start the lock anew on a rate change
-  // The expected position was counted with the old spacing, so the first
-  // overhead block of the new rate locks the lane as after a reset.
-  always_ff @(posedge clk) begin
-    mode_seen <= mode_b;
-  end
-
-  assign rate_change = mode_b != mode_seen;
+  assign spacing = s1_from_b ? SPACING_B : SPACING_A;
 
   always_comb begin
     if (restarted) begin
@@ -182,17 +186,10 @@ module ingress_port (
       oh_crc_ok <= 1'b0;
       crc_errors <= 2'd0;
     end else begin
-      if (rate_change) begin
-        locked_q <= 1'b0;
-        missed_q <= 1'b0;
-        lock <= 1'b0;
-        expected_q <= 2'b00;
-      end else begin
-        locked_q <= locked_next;
-        missed_q <= missed_next;
-        lock <= locked_next && !broken;
-        expected_q <= expected_next;
-      end
+      locked_q <= locked_next;
+      missed_q <= missed_next;
+      lock <= locked_next && !broken;
+      expected_q <= expected_next;
       remaining_q <= remaining_next;
       oh_seen <= seen;
       oh_crc_ok <= seen && seen_ok && tod_valid;

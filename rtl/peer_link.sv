@@ -8,6 +8,7 @@ module peer_link (
   input  logic        tx_send,
   input  logic        tx_has_timestamp,
   input  logic [47:0] tx_timestamp,
+  input  logic        tx_rate,
   output logic [31:0] ptx_data,
   output logic        ptx_valid,
   output logic        clk_ptx,
@@ -19,12 +20,14 @@ module peer_link (
   output logic        rx_timestamp_valid,
   output logic [47:0] rx_timestamp,
   output logic        rx_none,
+  output logic        rx_rate,
   output logic [1:0]  rx_errors
 );
 
   logic        second_pending;
   logic        second_load;
   logic [23:0] second_half;
+  logic        second_rate;
 
   logic [31:0] prx_data_q;
   logic        malformed;
@@ -34,9 +37,11 @@ module peer_link (
   logic        read_in_prx_rst_n;
   logic        write_rst_n;
   logic        word_valid;
-  logic [26:0] word;
+  logic [27:0] word;
+  logic        word_rate;
   logic        have_high;
   logic [23:0] high_half;
+  logic        high_rate;
   logic [1:0]  word_type;
   logic        dropped_high;
   logic        high_stale;
@@ -45,6 +50,7 @@ module peer_link (
   logic        dropped_word;
 
   // Frame the local latest into two words
+  // Bit 29 of every word carries the mode of the position.
   assign second_load = !second_pending && tx_send && tx_has_timestamp;
 
   always_ff @(posedge clk_tod) begin
@@ -53,15 +59,15 @@ module peer_link (
       ptx_valid <= 1'b0;
       second_pending <= 1'b0;
     end else if (second_pending) begin
-      ptx_data <= {2'b10, 6'd0, second_half};
+      ptx_data <= {2'b10, second_rate, 5'd0, second_half};
       ptx_valid <= 1'b1;
       second_pending <= 1'b0;
     end else if (tx_send && tx_has_timestamp) begin
-      ptx_data <= {2'b01, 6'd0, tx_timestamp[47:24]};
+      ptx_data <= {2'b01, tx_rate, 5'd0, tx_timestamp[47:24]};
       ptx_valid <= 1'b1;
       second_pending <= 1'b1;
     end else if (tx_send) begin
-      ptx_data <= {2'b11, 30'd0};
+      ptx_data <= {2'b11, tx_rate, 29'd0};
       ptx_valid <= 1'b1;
     end else begin
       ptx_data <= '0;
@@ -82,8 +88,10 @@ module peer_link (
   always_ff @(posedge second_half_clk) begin
     if (!tod_rst_n) begin
       second_half <= '0;
+      second_rate <= 1'b0;
     end else begin
       second_half <= tx_timestamp[23:0];
+      second_rate <= tx_rate;
     end
   end
 
@@ -129,16 +137,16 @@ module peer_link (
   assign write_rst_n = prx_rst_n & read_in_prx_rst_n;
 
   // Mark a word whose reserved bits are not 0
-  assign malformed = prx_data_q[29:24] != 6'd0;
+  assign malformed = prx_data_q[28:24] != 5'd0;
 
   peer_fifo #(
-    .WIDTH(27)
+    .WIDTH(28)
   ) u_fifo (
     .scan_enable(scan_enable),
     .clk_write(clk_prx),
     .write_rst_n(write_rst_n),
     .write_valid(prx_valid_q),
-    .write_data({malformed, prx_data_q[31:30], prx_data_q[23:0]}),
+    .write_data({prx_data_q[29], malformed, prx_data_q[31:30], prx_data_q[23:0]}),
     .clk_read(clk_tod),
     .read_rst_n(read_rst_n),
     .read_valid(word_valid),
@@ -149,6 +157,7 @@ module peer_link (
   // Pair a 2'b01 word with the 2'b10 word that follows it
   // A malformed word counts as a word that is never sent
   assign word_type = word[26] ? 2'b00 : word[25:24];
+  assign word_rate = word[27];
   assign dropped_high = (word_valid && have_high && (word_type != 2'b10)) || high_stale;
   assign dropped_word = word_valid && ((word_type == 2'b00) || ((word_type == 2'b10) && !have_high));
 
@@ -175,10 +184,12 @@ module peer_link (
       have_high <= 1'b0;
       rx_timestamp_valid <= 1'b0;
       rx_none <= 1'b0;
+      rx_rate <= 1'b0;
       rx_errors <= '0;
     end else begin
       rx_timestamp_valid <= word_valid && (word_type == 2'b10) && have_high;
       rx_none <= (word_valid && (word_type == 2'b11)) || (dropped_high && !starts_pair);
+      rx_rate <= (word_valid && (word_type == 2'b11)) ? word_rate : high_rate;
       rx_errors <= {1'b0, dropped_high} + {1'b0, dropped_word};
       if (high_stale) begin
         have_high <= 1'b0;
@@ -190,6 +201,8 @@ module peer_link (
   end
 
   // Keep the halves of the received timestamp
+  // A pair and a lone 2'b01 word take the mode of their 2'b01 word, which is
+  // the word before the one that completes them.
   logic rx_timestamp_clk;
 
   clock_gate u_rx_timestamp_gate (
@@ -202,9 +215,11 @@ module peer_link (
   always_ff @(posedge rx_timestamp_clk) begin
     if (!read_rst_n) begin
       high_half <= '0;
+      high_rate <= 1'b0;
       rx_timestamp <= '0;
     end else begin
       high_half <= word[23:0];
+      high_rate <= word_rate;
       rx_timestamp <= {high_half, word[23:0]};
     end
   end

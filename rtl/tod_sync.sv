@@ -5,7 +5,6 @@ module tod_sync (
   input  logic        clk_tod,
   input  logic        tod_rst_n,
   input  logic [47:0] tod_count,
-  output logic [11:0] tod_tick,
   input  logic        clk,
   input  logic        rst_n,
   output logic [47:0] tod,
@@ -45,10 +44,6 @@ module tod_sync (
   always_ff @(posedge clk_tod) begin
     board <= tod_count;
   end
-
-  // The exchange keeps the time of day at a rate change, in the same count
-  // as the timestamps
-  assign tod_tick = board[11:0];
 
   // Step the own count and its Gray copy
   assign count_next = count + 48'd1;

@@ -123,8 +123,8 @@ output_pct = [0, 45]
 
 [[allow]]
 what = "constant_output"
-names = ["ptx_data[24]", "ptx_data[25]", "ptx_data[26]", "ptx_data[27]", "ptx_data[28]", "ptx_data[29]"]
-reason = "bits 29:24 of every peer word are reserved and sent as 0, as the interface's peer word table defines"
+names = ["ptx_data[24]", "ptx_data[25]", "ptx_data[26]", "ptx_data[27]", "ptx_data[28]"]
+reason = "bits 28:24 of every peer word are reserved and sent as 0, as the interface's peer word table defines"
 
 [[allow]]
 what = "unread_input"
@@ -265,6 +265,13 @@ scheme = "synchroniser"
 from = ["u_clock_reset.u_enable_a", "u_clock_reset.u_enable_b"]
 to = ["u_clock_reset.u_other_a_meta", "u_clock_reset.u_other_b_meta"]
 reason = "each side's enable is seen by the other PLL through a two-flop synchronizer before that side may start"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_reset.u_enable_b"]
+to = ["u_clock_reset.edge_from_b"]
+modes = ["shift"]
+reason = "in scan test clk_core runs from clk_scan and the flip-flop that marks each core edge with its PLL is only a chain stage. In mode B it samples the B enable half a PLL B period after that enable changes, a path inside clk_core, and in mode A the enable is 0"
 
 # Reset ports
 [[crossing]]
