@@ -14,7 +14,6 @@ module mode_switch_tb;
   localparam real MIN_MUX_DELAY_NS = 0.01;
   localparam real FOLLOW_LAG_NS = 0.5;
   localparam real EGRESS_SPREAD_NS = 0.005;
-  localparam int RELEASE_DELAY = 48;
 
   // Run options
   string   case_name = "clean";
@@ -44,6 +43,14 @@ module mode_switch_tb;
   bit      read_fill_level = 0;
   bit      first_position = 0;
   bit      follow_to_end = 0;
+  int      release_delay = 48;
+  bit      new_streams_placed = 0;
+  longint  old_block_position = 0;
+  bit      set_release_delay = 0;
+  bit      peer_mode_bit = 1;
+  real     new_start_ns = 0.0;
+  bit      old_block_at_switch = 0;
+  bit      new_block_at_first_edge = 0;
 
   // Clocks, resets and static inputs
   logic clk_pll_a = 1'b0;
@@ -80,6 +87,9 @@ module mode_switch_tb;
   logic [11:0]  paddr = '0;
   logic         psel = 1'b0;
   logic         penable = 1'b0;
+  logic         pwrite = 1'b0;
+  logic [31:0]  pwdata = '0;
+  logic [3:0]   pstrb = '0;
   logic [31:0]  prdata;
   logic         pready;
   logic         pslverr;
@@ -233,10 +243,11 @@ module mode_switch_tb;
   endfunction
 
   // A continuous far end runs every PHY on through the switch without a
-  // pause and keeps the skew in the offsets of its new overhead blocks
+  // pause and keeps the skew in the offsets of its new overhead blocks.
+  // Otherwise the new streams start new_start_ns after the switch.
   function automatic real arrival(input int p, input bit s, input longint index);
     if (s)
-      return switch_ns + real'(index) * slot_ns[1] + (continuous ? 0.0 : skew_ns[p]);
+      return switch_ns + new_start_ns + real'(index) * slot_ns[1] + (continuous ? 0.0 : skew_ns[p]);
     return start_ns + real'(index) * slot_ns[0] + skew_ns[p];
   endfunction
 
@@ -333,25 +344,36 @@ module mode_switch_tb;
   end
 
   // Decode the unit's own peer words
+  // Bit 29 carries the mode of the position, and bits 28:24 are reserved.
   realtime     own_word_time [$];
   logic [47:0] own_word_stamp [$];
   bit          own_word_timed [$];
+  bit          own_word_mode [$];
   logic [23:0] own_high = '0;
+  bit          own_high_mode = 0;
   bit          own_high_pending = 0;
 
   always @(negedge clk_tod) begin
+    if (ptx_valid === 1'b1 && ptx_data[28:24] != 5'd0)
+      fail($sformatf("the unit sent peer word %08h with reserved bits 28:24 set", ptx_data));
     if (ptx_valid === 1'b1 && ptx_data[31:30] == 2'b01) begin
       own_high = ptx_data[23:0];
+      own_high_mode = ptx_data[29];
       own_high_pending = 1;
     end else begin
       if (ptx_valid === 1'b1 && ptx_data[31:30] == 2'b10 && own_high_pending) begin
+        if (peer_mode_bit && ptx_data[29] != own_high_mode)
+          fail($sformatf("the unit's 2'b10 peer word %08h carries mode bit %0d after a 2'b01 word with %0d",
+                         ptx_data, ptx_data[29], own_high_mode));
         own_word_time.push_back($realtime);
         own_word_stamp.push_back({own_high, ptx_data[23:0]});
         own_word_timed.push_back(1);
+        own_word_mode.push_back(own_high_mode);
       end else if (ptx_valid === 1'b1 && ptx_data[31:30] == 2'b11) begin
         own_word_time.push_back($realtime);
         own_word_stamp.push_back('0);
         own_word_timed.push_back(0);
+        own_word_mode.push_back(ptx_data[29]);
       end
       own_high_pending = 0;
     end
@@ -398,9 +420,9 @@ module mode_switch_tb;
     .paddr       (paddr),
     .psel        (psel),
     .penable     (penable),
-    .pwrite      (1'b0),
-    .pwdata      (32'd0),
-    .pstrb       (4'd0),
+    .pwrite      (pwrite),
+    .pwdata      (pwdata),
+    .pstrb       (pstrb),
     .pprot       (3'd0),
     .prdata      (prdata),
     .pready      (pready),
@@ -592,10 +614,17 @@ module mode_switch_tb;
             started[p] = 1;
             in_new[p] = s;
             expected[p] = s ? new_offset[p] + longint'(b[44:14]) * spacing(1) : longint'(b[44:14]) * spacing(0);
+            if (s && first_position && b[44:14] != 0)
+              fail($sformatf("PHY %0d entered mode %s at position %0d, not at its first position", p, mode_name(1),
+                             b[44:14]));
           end
           if (b !== make_block(p, s, expected[p])) begin
             stream_errors++;
-            fail($sformatf("PHY %0d block %h where %s index %0d was due", p, b, mode_name(s), expected[p]));
+            if (is_overhead(b))
+              fail($sformatf("PHY %0d released its mode %s overhead block of position %0d where %s index %0d was due",
+                             p, b[45] ? "B" : "A", b[44:14], mode_name(s), expected[p]));
+            else
+              fail($sformatf("PHY %0d block %h where %s index %0d was due", p, b, mode_name(s), expected[p]));
           end
           if (is_overhead(b) && p == 0) begin
             if (s) begin
@@ -646,6 +675,48 @@ module mode_switch_tb;
     penable = 1'b0;
   endtask
 
+  // Write one APB register
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    int waits;
+    @(posedge pclk);
+    #1;
+    paddr = address;
+    pwdata = data;
+    pstrb = 4'hF;
+    pwrite = 1'b1;
+    psel = 1'b1;
+    penable = 1'b0;
+    @(posedge pclk);
+    #1;
+    penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (pready || waits > 100)
+        break;
+      waits++;
+    end
+    if (!pready)
+      fail($sformatf("APB write of %03h never completed", address));
+    if (pslverr)
+      fail($sformatf("APB write of %03h gave pslverr", address));
+    #1;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    pstrb = '0;
+  endtask
+
+  // Set RELEASE_DELAY before the first position closes
+  task automatic write_release_delay();
+    logic [31:0] value;
+    apb_write(12'h008, 32'(release_delay));
+    apb_read(12'h008, value);
+    if (value != 32'(release_delay))
+      fail($sformatf("RELEASE_DELAY reads %0d after a write of %0d", value, release_delay));
+    note($sformatf("RELEASE_DELAY set to %0d ticks", release_delay));
+  endtask
+
   // Read every FILL_LEVEL in turn for the whole run
   task automatic read_fill_levels();
     logic [31:0] data;
@@ -662,19 +733,25 @@ module mode_switch_tb;
     end
   endtask
 
+  // Make one sister peer word, with the mode of its position in bit 29
+  // unless the old format is asked for
+  function automatic logic [31:0] sister_word(input logic [1:0] kind, input bit mode, input logic [23:0] data);
+    return {kind, peer_mode_bit ? mode : 1'b0, 5'd0, data};
+  endfunction
+
   // Send one sister pair that reaches prx at a given time
   // The pair carries the time of day sister_link_ns before it reaches prx,
   // rounded to whole ticks, which is the sister's latest overhead block.
-  task automatic send_sister_pair(input realtime arrive, output logic [47:0] stamp);
+  task automatic send_sister_pair(input realtime arrive, input bit mode, output logic [47:0] stamp);
     #(arrive - $realtime);
     @(posedge clk_prx);
     #0.3;
     stamp = tod_count - 48'($rtoi(sister_link_ns / 3.2 + 0.5));
-    sister_data = {2'b01, 6'd0, stamp[47:24]};
+    sister_data = sister_word(2'b01, mode, stamp[47:24]);
     sister_valid = 1'b1;
     @(posedge clk_prx);
     #0.3;
-    sister_data = {2'b10, 6'd0, stamp[23:0]};
+    sister_data = sister_word(2'b10, mode, stamp[23:0]);
     @(posedge clk_prx);
     #0.3;
     sister_valid = 1'b0;
@@ -693,10 +770,13 @@ module mode_switch_tb;
   task automatic run_sister();
     logic [47:0] stamp;
     for (longint k = 0; latest_overhead(0, k) - sister_lead_ns < switch_ns + sister_switch_lag_ns; k++)
-      send_sister_pair(latest_overhead(0, k) - sister_lead_ns + sister_link_ns, stamp);
+      send_sister_pair(latest_overhead(0, k) - sister_lead_ns + sister_link_ns, stream_is_b(0), stamp);
+    wait (new_streams_placed);
     for (longint k = 0; ; k++) begin
-      send_sister_pair(latest_overhead(1, k) - sister_new_lead_ns + sister_link_ns, stamp);
+      send_sister_pair(latest_overhead(1, k) - sister_new_lead_ns + sister_link_ns, stream_is_b(1), stamp);
       sister_new_stamp.push_back(stamp);
+      if (k == 0)
+        note($sformatf("the sister's word for mode %s position 0 carries %0d", mode_name(1), stamp));
     end
   endtask
 
@@ -731,13 +811,16 @@ module mode_switch_tb;
       fail($sformatf("the own peer word of mode %s position %0d carries no timestamp", mode_name(1), k));
       return;
     end
+    if (peer_mode_bit && own_word_mode[own] != stream_is_b(1))
+      fail($sformatf("the own peer word of mode %s position %0d carries mode bit %0d", mode_name(1), k,
+                     own_word_mode[own]));
     if (k >= sister_new_stamp.size()) begin
       fail($sformatf("the sister sent no word for mode %s position %0d", mode_name(1), k));
       return;
     end
     difference = own_word_stamp[own] - sister_new_stamp[k];
     epoch = difference[47] ? sister_new_stamp[k] : own_word_stamp[own];
-    target = epoch + 48'(RELEASE_DELAY) - 48'd2;
+    target = epoch + 48'(release_delay) - 48'd2;
     edge_time = -1.0;
     for (int n = 1; n <= 255 && n <= tod_ring_count; n++) begin
       if (edge_time < 0.0 && tod_ring_value[(tod_ring_count - n) % 256] == target)
@@ -876,6 +959,106 @@ module mode_switch_tb;
     end
   endtask
 
+  // Put the latest PHY's overhead block of the first old position that
+  // reaches it at switch_ns or later on its port, as block 0, when rate_sel
+  // changes. The old streams move by under one PLL period so that the
+  // block is driven at a falling edge of the old PLL, and the switch comes a
+  // quarter period after that edge, so the next rising edge takes the block.
+  task automatic place_the_switch_on_old_block();
+    real period;
+    real latest_skew;
+    real block_at;
+    real first_fall;
+    real edge_at;
+    longint k;
+    longint m;
+    latest_skew = skew_ns[0];
+    for (int p = 1; p < 4; p++)
+      if (skew_ns[p] > latest_skew)
+        latest_skew = skew_ns[p];
+    period = real'(spacing(0)) * slot_ns[0];
+    k = 0;
+    while (start_ns + real'(k) * period + latest_skew < switch_ns)
+      k++;
+    block_at = start_ns + real'(k * spacing(0)) * slot_ns[0] + latest_skew;
+    first_fall = stream_is_b(0) ? 0.3 : 0.0;
+    m = longint'($ceil((block_at + 0.5 * pll_period(0) + 0.05 - first_fall) / pll_period(0)));
+    edge_at = first_fall + real'(m) * pll_period(0);
+    start_ns += edge_at - 0.5 * pll_period(0) - 0.05 - block_at;
+    switch_ns = edge_at + 0.25 * pll_period(0);
+    old_block_position = k;
+    for (int p = 0; p < 4; p++)
+      note($sformatf("PHY %0d gives its mode %s overhead block of position %0d %0.1f ns before the switch", p,
+                     mode_name(0), k, switch_ns - arrival(p, 0, k * spacing(0))));
+  endtask
+
+  // Require the old overhead blocks of the latest PHYs on their ports at
+  // the switch, for the next edge of the old PLL
+  task automatic check_old_block_at_switch();
+    real latest_skew;
+    logic [65:0] due;
+    latest_skew = skew_ns[0];
+    for (int p = 1; p < 4; p++)
+      if (skew_ns[p] > latest_skew)
+        latest_skew = skew_ns[p];
+    for (int p = 0; p < 4; p++) begin
+      if (skew_ns[p] != latest_skew)
+        continue;
+      due = make_block(p, 0, old_block_position * spacing(0));
+      if (ing_valid[p][0] !== 1'b1 || ing_block[p][65:0] !== due)
+        fail($sformatf("PHY %0d's mode %s overhead block of position %0d is not block 0 of its port at the switch", p,
+                       mode_name(0), old_block_position));
+      else
+        note($sformatf("PHY %0d's mode %s overhead block of position %0d is block 0 of its port at the switch", p,
+                       mode_name(0), old_block_position));
+    end
+    @(posedge clk_core);
+    if ($realtime - pll_rise(0) > 0.5)
+      fail($sformatf("the first clk_core edge after the switch is not PLL %s's", mode_name(0)));
+    else
+      note($sformatf("PLL %s's rising edge %0.3f ns after the switch takes the old overhead blocks", mode_name(0),
+                     $realtime - switch_ns));
+  endtask
+
+  // Put the first new overhead blocks on every port for the first edge of
+  // the new PLL that the mux passes. That edge comes after the first edge of
+  // the old PLL that the mux no longer passes, so the blocks are driven
+  // just after that missing edge, and the new streams go on from them.
+  task automatic hold_first_new_blocks();
+    realtime old_edge;
+    forever begin
+      if (stream_is_b(0))
+        @(posedge clk_pll_b);
+      else
+        @(posedge clk_pll_a);
+      old_edge = $realtime;
+      #0.3;
+      if (last_rise < old_edge)
+        break;
+    end
+    note($sformatf("the mux passed no edge of PLL %s from %0.3f ns after the switch", mode_name(0),
+                   old_edge - switch_ns));
+    new_start_ns = $realtime - switch_ns;
+    first_new_ns = new_start_ns;
+    for (int p = 0; p < 4; p++) begin
+      if (skew_ns[p] != 0.0)
+        fail($sformatf("PHY %0d has a skew of %0.1f ns, but the first new overhead blocks go to every port at once",
+                       p, skew_ns[p]));
+      new_offset[p] = 0;
+      ing_block[p] = {$urandom, $urandom, $urandom, make_block(p, 1, 0)};
+      ing_valid[p] = 2'b01;
+      next_index[p][1] = 1;
+      first_new_at[p] = $realtime;
+    end
+    new_streams_placed = 1;
+    @(posedge clk_core);
+    if ($realtime - pll_rise(1) > 0.5)
+      fail($sformatf("the first clk_core edge after the first new overhead blocks is not PLL %s's", mode_name(1)));
+    else
+      note($sformatf("PLL %s's first rising edge through the mux, %0.3f ns after the switch, takes the first mode %s overhead blocks",
+                     mode_name(1), $realtime - switch_ns, mode_name(1)));
+  endtask
+
   // Report where each PHY's old expected overhead position fell
   task automatic report_old_expected();
     for (int p = 0; p < 4; p++) begin
@@ -918,6 +1101,16 @@ module mode_switch_tb;
     void'($value$plusargs("read_fill_level=%d", read_fill_level));
     void'($value$plusargs("first_position=%d", first_position));
     void'($value$plusargs("follow_to_end=%d", follow_to_end));
+    set_release_delay = $value$plusargs("release_delay=%d", release_delay);
+    void'($value$plusargs("peer_mode_bit=%d", peer_mode_bit));
+    void'($value$plusargs("new_start_ns=%f", new_start_ns));
+    void'($value$plusargs("old_block_at_switch=%d", old_block_at_switch));
+    void'($value$plusargs("new_block_at_first_edge=%d", new_block_at_first_edge));
+
+    // Hold the new streams back until the switch places them
+    if (new_block_at_first_edge)
+      new_start_ns = 1.0e9;
+    new_streams_placed = !new_block_at_first_edge;
     slot_ns[0] = (from_b ? 1.28 : 0.64) / (1.0 + real'(ppm) * 1.0e-6);
     slot_ns[1] = (from_b ? 0.64 : 1.28) / (1.0 + real'(ppm) * 1.0e-6);
     for (int p = 0; p < 4; p++)
@@ -925,7 +1118,7 @@ module mode_switch_tb;
     if (skews != "" && $sscanf(skews, "%f,%f,%f,%f", skew_ns[0], skew_ns[1], skew_ns[2], skew_ns[3]) != 4)
       $fatal(1, "skews_ns must give four skews, not %s", skews);
     for (int p = 0; p < 4; p++) begin
-      new_offset[p] = longint'((first_new_ns + (continuous ? skew_ns[p] : 0.0)) / slot_ns[1]);
+      new_offset[p] = longint'((first_new_ns - new_start_ns + (continuous ? skew_ns[p] : 0.0)) / slot_ns[1]);
       next_index[p][0] = 0;
       next_index[p][1] = 0;
       started[p] = 0;
@@ -938,6 +1131,8 @@ module mode_switch_tb;
       place_the_switch();
     if (place_in_position)
       place_the_switch_in_position();
+    if (old_block_at_switch)
+      place_the_switch_on_old_block();
     rate_sel = from_b;
     if (from_b)
       note($sformatf("case %s: far end %0d ppm, mode B to A at %0.0f ns, first A overhead block %0.0f ns later",
@@ -968,6 +1163,8 @@ module mode_switch_tb;
     rst_core_n = 1'b1;
     measure_from = 310.0;
     note("resets released");
+    if (set_release_delay)
+      write_release_delay();
     if (read_fill_level)
       fork
         read_fill_levels();
@@ -991,9 +1188,17 @@ module mode_switch_tb;
     end
     if (old_positions < 1 && !pulse_only)
       fail($sformatf("the unit never aligned in mode %s before the switch", mode_name(0)));
+    if (old_block_at_switch)
+      fork
+        check_old_block_at_switch();
+      join_none
     rate_sel = !from_b;
     switched = 1;
-    note($sformatf("rate_sel set to %0d", !from_b));
+    note($sformatf("rate_sel set to %0d, tod_count %0d", !from_b, tod_count));
+    if (new_block_at_first_edge)
+      fork
+        hold_first_new_blocks();
+      join_none
 
     // Stop the old PLL with no edge after the switch, free the mux with
     // rst_core_n, then run the old PLL again with rate_sel unchanged

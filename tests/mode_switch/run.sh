@@ -7,6 +7,7 @@ NETLIST=${NETLIST:-}
 SDF=${SDF:-}
 CORNER=${CORNER:-}
 RTL_REVISION=${RTL_REVISION:-}
+PEER_MODE_BIT=${PEER_MODE_BIT:-1}
 if [ -z "$NETLIST" ]; then
   BUILD=${BUILD:-build/results/mode_switch${RTL_REVISION:+_$RTL_REVISION}}
 else
@@ -106,14 +107,15 @@ run_case() {
   local log=$BUILD/$name.log
   local start=$SECONDS
   echo "mode_switch: running $name $* ${NETLIST_ARGS[*]}"
-  timeout ${TIMEOUT:-7200} "${SIM[@]}" +case=$name "$@" "${NETLIST_ARGS[@]}" > "$log" 2>&1
+  timeout ${TIMEOUT:-7200} "${SIM[@]}" +case=$name +peer_mode_bit=$PEER_MODE_BIT "$@" "${NETLIST_ARGS[@]}" \
+    > "$log" 2>&1
   local status=$?
   local seconds=$((SECONDS - start))
   local verdict=PASS
   local simulated
   simulated=$(sed -n 's/^RESULT mode_switch .* sim_ns \([0-9]*\)$/\1/p' "$log")
   echo "mode_switch: $name finished after $seconds s"
-  grep -E 'clk_core (made|rises)|realigned' "$log"
+  grep -E 'clk_core (made|rises)|realigned|takes the (old|first)' "$log"
   grep 'ERROR' "$log" | head -4
   grep -E '^RESULT|: (PASS|FAIL)' "$log"
 
@@ -272,6 +274,49 @@ run_named_case() {
         +positions=1 +check_epoch=1
       ;;
 
+    # PHYs 0 to 2 have given the overhead block of the next old position and
+    # PHY 3's block of that position, 107 mode A or 100 mode B blocks behind,
+    # is on its port for the old PLL's next edge after the switch. The new
+    # streams start 60 ns after the switch with the same skew, and the
+    # sister's latest PHY comes 9.5 ns before the unit's earliest.
+    old_block_after_switch_a_to_b)
+      run_case $name +release_delay=26 +skews_ns=0,0,0,68.5 +old_block_at_switch=1 +new_start_ns=60 \
+        +first_overhead_ns=1200 +sister_lead_ns=78 +first_position=1 +positions=1 +check_epoch=1
+      ;;
+    old_block_after_switch_b_to_a)
+      run_case $name +from_b=1 +release_delay=26 +skews_ns=0,0,0,128 +old_block_at_switch=1 +new_start_ns=60 \
+        +first_overhead_ns=1200 +sister_lead_ns=137.5 +first_position=1 +positions=1 +check_epoch=1
+      ;;
+
+    # Every PHY's overhead block of the next old position is on its port
+    # for the old PLL's next edge after the switch. The sister leads by
+    # 150 ns, so its word for the first new position comes before the
+    # unit's own.
+    own_word_of_old_blocks_a_to_b | own_word_of_old_blocks_b_to_a)
+      run_case $name +from_b=$from_b +release_delay=28 +skews_ns=0,0,0,0 +old_block_at_switch=1 \
+        +first_overhead_ns=700 +sister_lead_ns=150 +first_position=1 +positions=1 +check_epoch=1
+      ;;
+
+    # The first new overhead blocks are on every port for the first edge of
+    # the new PLL that the mux passes. The sister switches with the unit,
+    # and its words carry the time of day one tick before the board count at
+    # the unit's overhead blocks, as its own core copy would. The switch
+    # comes at eight phases 0.4 ns apart across one clk_tod tick, and the
+    # case fails if any of them fails.
+    first_edge_position_a_to_b | first_edge_position_b_to_a)
+      local phase verdict=PASS
+      for phase in 0 1 2 3 4 5 6 7; do
+        run_case ${name}_$phase +from_b=$from_b +release_delay=40 +skews_ns=0,0,0,0 \
+          +switch_ns=$(echo "20000 + 0.4 * $phase" | bc) +new_block_at_first_edge=1 +sister_lead_ns=3.2 \
+          +sister_link_ns=34 +first_position=1 +positions=1 +check_epoch=1 || verdict=FAIL
+      done
+      {
+        echo "case $name: $verdict over eight switch phases"
+        cat "$BUILD/${name}"_[0-7].summary
+      } > "$BUILD/$name.summary"
+      [ $verdict = PASS ]
+      ;;
+
     # Leave out the reset after PLL A stops high, which must leave clk_core stuck
     pll_a_stop_high_no_reset)
       if run_case $name +first_b_overhead_ns=3000 +limit_ns=25000; then
@@ -296,7 +341,9 @@ if [ -z "$NETLIST" ]; then
     unpaired_sister_word_a_to_b unpaired_sister_word_b_to_a unpaired_own_word_a_to_b unpaired_own_word_b_to_a
     early_new_position_a_to_b early_new_position_b_to_a tod_reset_new_position_a_to_b tod_reset_new_position_b_to_a
     old_own_word_at_switch_a_to_b old_own_word_at_switch_b_to_a sister_old_block_after_switch_a_to_b
-    sister_old_block_after_switch_b_to_a"}
+    sister_old_block_after_switch_b_to_a old_block_after_switch_a_to_b old_block_after_switch_b_to_a
+    own_word_of_old_blocks_a_to_b own_word_of_old_blocks_b_to_a first_edge_position_a_to_b
+    first_edge_position_b_to_a"}
 else
   CASES=${CASES:-"clean_late old_expected_a_to_b old_expected_b_to_a clean pll_a_stop_high pll_a_stop_low core_reset
     pll_b_stop_high_restart pll_b_stop_low_restart pll_a_stop_high_restart pll_a_stop_low_restart"}

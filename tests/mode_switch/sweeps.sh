@@ -14,11 +14,14 @@
 #               block, the sister leading by 100 ns in the new mode
 # Each run is one case of the bench with the options shown, so a line that
 # reads FAIL names the run to repeat with tests/mode_switch/mode_switch_tb.sv.
+# PEER_MODE_BIT=0 sends the sister's words without the mode bit, for RTL
+# that predates it.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 BUILD=${BUILD:-build/results/mode_switch_sweeps}
 JOBS=${JOBS:-8}
+PEER_MODE_BIT=${PEER_MODE_BIT:-1}
 mkdir -p "$BUILD"
 BUILD=$(realpath -s "$BUILD")
 
@@ -30,8 +33,8 @@ point() {
   local sweep=$1 value=$2
   shift 2
   local log=$BUILD/${sweep}_$value.log
-  "$BUILD/obj/mode_switch_sim" +case=${sweep}_$value +first_position=1 +positions=1 +check_epoch=1 "$@" \
-    > "$log" 2>&1
+  "$BUILD/obj/mode_switch_sim" +case=${sweep}_$value +peer_mode_bit=$PEER_MODE_BIT +first_position=1 +positions=1 \
+    +check_epoch=1 "$@" > "$log" 2>&1
   python3 - "$log" "$sweep" "$value" <<'EOF'
 import math, re, sys
 log, sweep, value = sys.argv[1:]
