@@ -108,7 +108,7 @@
       "+test=ppm_minus,anchor_lost",
       "+test=crc,crc_pairs",
       "+test=secded,inject_arm",
-      "+test=tod_jump,release_max,rate_guard",
+      "+test=tod_jump,release_max,peer_mode",
       "+test=reset_each",
       "+test=reset_core",
       "+test=reset_all,release_drop",

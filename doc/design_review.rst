@@ -69,7 +69,7 @@ First review
      - A free-running count crosses as Gray code and never jumps; jumps and the first
        value after ``rst_tod_n`` move an offset sent by handshake, and the core drops its
        timestamps and alignment meanwhile.
-     - bench run ``test=tod_jump,release_max,rate_guard`` (forward, backward, ``rst_tod_n`` alone);
+     - bench run ``test=tod_jump,release_max,peer_mode`` (forward, backward, ``rst_tod_n`` alone);
        passed
    * - DR-7
      - high
@@ -414,15 +414,11 @@ Layout 1.3a carries the fixes below.
        old mode held unpaired at the change paired with a word of the new mode in
        the same way, or gave a wrong epoch.
      - At a rate change the controller forgets the open position. In clk_tod the
-       unit drops its unpaired positions and, for ``RELEASE_DELAY`` ticks, the
-       sister's words still on the link (specification, Exchange).
+       unit drops its unpaired positions and the sister's words of the old mode
+       (DR-36; specification, Exchange).
      - mode-switch cases ``open_position_a_to_b``, ``open_position_b_to_a``,
        ``unpaired_sister_word_*`` and ``unpaired_own_word_*`` on the RTL, aligned at
        the first new position at its epoch; each fails on release 1.2's RTL.
-       Bench run ``test=tod_jump,release_max,rate_guard`` with ``RELEASE_DELAY``
-       45: both words of the first new position reach the exchange just after
-       the guard, and an old sister word arrives inside it. The unit aligns at
-       that position at its epoch, and fails with a guard 16 ticks longer
 
 Words of the new rate at a rate change (layout 1.3b)
 ----------------------------------------------------
@@ -447,16 +443,59 @@ by their arrival time alone. Layout 1.3b carries the fix below.
        aligned one overhead period late (13.3 us after the switch with the first
        new overhead blocks 62 to 71 ns after it).
      - Each local position crosses to clk_tod with its rate, and a position of
-       another rate than clk_tod sees is dropped. For ``RELEASE_DELAY`` ticks
-       after the change clk_tod drops only the sister words without a timestamp
-       or with a timestamp earlier than its time of day at the change
-       (specification, Exchange). Both units must take ``rate_sel`` from one
-       source (integration notes, Mode switch).
+       another rate than clk_tod sees is dropped. The sister's words are told
+       apart by the mode that they carry (DR-36).
      - mode-switch cases ``early_new_position_*`` and
        ``tod_reset_new_position_*`` on the RTL, aligned at the first new
        position at its epoch, each failing on the RTL of layout 1.3a; cases
        ``old_own_word_at_switch_*`` (fail with the rate of local positions
-       ignored) and ``sister_old_block_after_switch_*`` (fail with the sister
-       timestamp test removed); bench run ``test=tod_jump,release_max,rate_guard``,
-       whose sister word stamped before the change is taken just after the guard
-       and dropped by a guard 16 ticks longer
+       ignored) and ``sister_old_block_after_switch_*``
+
+The lanes and the controller of DR-34 learned of a rate change only from
+``rate_sel`` synchronized into clk_core, and the sister's words were still
+told apart by time. Layout 1.3c carries the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-35
+     - high
+     - Overhead blocks taken on the outgoing PLL's last edges after a rate
+       change were walked and collected as blocks of the new mode. With PHY 3
+       107 blocks behind and its old overhead block on slot 0 at the change,
+       that block opened a position that the first new blocks of PHYs 0 to 2
+       completed, and PHY 3 left its old overhead block where its first mode B
+       overhead block was due. With all four old overhead blocks taken after
+       the change, the unit's word for them paired with the sister's first new
+       word and the unit aligned one overhead period late.
+     - A flip-flop on clk_core marks each edge with its PLL, and two more carry
+       the mark to the lane walk and the timestamps. A lane clears its lock when
+       the mark changes, and the controller forgets its open position then and
+       sends a position only when its blocks came from the PLL that ``mode_b``
+       selects (specification, Exchange).
+     - mode-switch cases ``old_block_after_switch_*`` and
+       ``own_word_of_old_blocks_*`` on the RTL, each failing on the RTL of
+       layout 1.3b; with the mode test of the send removed both
+       ``own_word_of_old_blocks`` cases fail, with the forget on a change of
+       mark removed both ``old_block_after_switch`` cases fail, and with the
+       lane clear removed six earlier cases fail
+   * - DR-36
+     - medium
+     - A first position of the new mode whose overhead blocks came on the first
+       edges of the new PLL carried timestamps one or two ticks before the
+       time of day that clk_tod kept at the change, and the sister's word for
+       it was dropped as old (aligned 13.2 us after the switch).
+     - Every peer word carries the mode of its position in bit 29, and clk_tod
+       drops a sister word of another mode than it sees, whatever its
+       timestamp (interface, Peer words).
+     - mode-switch cases ``first_edge_position_*`` (eight switch phases each)
+       on the RTL, failing on the RTL of layout 1.3b; with the sister's mode
+       test removed the ``early_new_position`` and
+       ``sister_old_block_after_switch`` cases fail; bench run
+       ``test=tod_jump,release_max,peer_mode``

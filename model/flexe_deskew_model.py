@@ -325,40 +325,76 @@ class OverheadLock:
 WORD_HIGH = 0b01
 WORD_LOW = 0b10
 WORD_NONE = 0b11
+MODE_BIT = 29
+MODE_BY_BIT = {0: MODE_A, 1: MODE_B}
+IDLE_LIMIT = 4
 
 
-def peer_words(timestamp):
+def mode_bit(mode):
+    return 1 if mode is MODE_B else 0
+
+
+def peer_words(timestamp, mode=MODE_A):
+    """Words of one position, with its mode in bit 29 of every word."""
+    rate = mode_bit(mode) << MODE_BIT
     if timestamp is None:
-        return [WORD_NONE << 30]
-    return [(WORD_HIGH << 30) | bits(timestamp, 47, 24), (WORD_LOW << 30) | bits(timestamp, 23, 0)]
+        return [(WORD_NONE << 30) | rate]
+    return [(WORD_HIGH << 30) | rate | bits(timestamp, 47, 24), (WORD_LOW << 30) | rate | bits(timestamp, 23, 0)]
 
 
 class PeerReceiver:
-    """Turns received peer words into sister timestamps, None for 2'b11."""
+    """Turns received peer words into (kind, timestamp or None, mode) results.
+
+    A pair takes its mode from the 2'b01 word. A 2'b01 word that loses its
+    2'b10 word to a 2'b00 word, a malformed word or four idle cycles is
+    reported as no timestamp, with its own mode.
+    """
 
     def __init__(self):
         self.high = None
+        self.high_mode = None
+        self.idle_cycles = 0
         self.errors = 0
 
     def receive(self, word):
         kind = bits(word, 31, 30)
-        if bits(word, 29, 24) != 0 or kind == 0:
-            self._drop_pending()
+        mode = MODE_BY_BIT[bits(word, MODE_BIT, MODE_BIT)]
+        self.idle_cycles = 0
+
+        # Drop a word with a reserved bit set, and a 2'b00 word
+        if bits(word, 28, 24) != 0 or kind == 0:
+            results = self._report_pending()
             self.errors += 1
-            return []
+            return results
         if kind == WORD_HIGH:
             self._drop_pending()
             self.high = bits(word, 23, 0)
+            self.high_mode = mode
             return []
         if kind == WORD_LOW:
             if self.high is None:
                 self.errors += 1
                 return []
             value = (self.high << 24) | bits(word, 23, 0)
+            pair_mode = self.high_mode
             self.high = None
-            return [("timestamp", value)]
+            return [("timestamp", value, pair_mode)]
         self._drop_pending()
-        return [("none", None)]
+        return [("none", None, mode)]
+
+    def idle(self):
+        """One clk_tod cycle without a word."""
+        self.idle_cycles += 1
+        if self.high is not None and self.idle_cycles >= IDLE_LIMIT:
+            return self._report_pending()
+        return []
+
+    def _report_pending(self):
+        if self.high is None:
+            return []
+        mode = self.high_mode
+        self._drop_pending()
+        return [("none", None, mode)]
 
     def _drop_pending(self):
         if self.high is not None:
@@ -373,15 +409,28 @@ PAIR_TIMEOUT = 1024
 class PeerExchange:
     """Pairing of the local latest with the sister's timestamp, in clk_tod ticks.
 
-    Each call returns a list of (tag, epoch or None, tick) results.
+    Each call returns a list of (tag, epoch or None, tick) results. Words of
+    another mode than the unit's are dropped without a result or a count, and
+    a mode change forgets whatever is not yet paired.
     """
 
-    def __init__(self):
+    def __init__(self, mode=MODE_A):
+        self.mode = mode
         self.local = None
         self.sister = None
 
-    def local_latest(self, tick, value, tag):
+    def set_mode(self, tick, mode):
         results = self.expire(tick)
+        if mode is not self.mode:
+            self.mode = mode
+            self.local = None
+            self.sister = None
+        return results
+
+    def local_latest(self, tick, value, tag, mode=None):
+        results = self.expire(tick)
+        if mode is not None and mode is not self.mode:
+            return results
         if self.local is not None:
             results.append((self.local[1], None, tick))
             self.local = None
@@ -393,8 +442,10 @@ class PeerExchange:
             return results
         return results + self._pair(tick)
 
-    def sister_word(self, tick, value):
+    def sister_word(self, tick, value, mode=None):
         results = self.expire(tick)
+        if mode is not None and mode is not self.mode:
+            return results
         self.sister = (value, tick)
         return results + self._pair(tick)
 

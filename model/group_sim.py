@@ -184,23 +184,23 @@ def exchange(units, timing, delay, lost=()):
         for m, (value, tick) in other.items():
             if (u, m) in lost:
                 continue
-            words = peer_words(value)
+            words = peer_words(value, units[1 - u].mode)
             arrival = (tick + timing.receive_ticks) * TOD_UNITS + round(timing.link_ns * UNITS_PER_NS)
             arrival_tick = -(-arrival // TOD_UNITS)
             for i, word in enumerate(words):
                 events.append((arrival_tick - len(words) + 1 + i, 0, m, word))
         events.sort(key=lambda e: (e[0], e[1]))
 
-        pairing = PeerExchange()
+        pairing = PeerExchange(unit.mode)
         receiver = PeerReceiver()
         epochs = {}
         for tick, is_local, m, payload in events:
             if is_local:
-                outcomes = pairing.local_latest(tick, payload, m)
+                outcomes = pairing.local_latest(tick, payload, m, unit.mode)
             else:
                 outcomes = []
-                for kind, value in receiver.receive(payload):
-                    outcomes += pairing.sister_word(tick, value)
+                for kind, value, mode in receiver.receive(payload):
+                    outcomes += pairing.sister_word(tick, value, mode)
             for tag, value, done_tick in outcomes:
                 ready = (done_tick + timing.compare_ticks) * TOD_UNITS + round(timing.allowance_ns * UNITS_PER_NS)
                 cycle = unit.cycle_after(ready) + timing.to_core_cycles + timing.allowance_cycles

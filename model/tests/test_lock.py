@@ -1,6 +1,7 @@
 # Overhead lock and peer words
 
-from flexe_deskew_model import (FAIL, OTHER, PASS, OverheadLock, PeerExchange, PeerReceiver, peer_words)
+from flexe_deskew_model import (FAIL, MODE_A, MODE_B, OTHER, PASS, OverheadLock, PeerExchange, PeerReceiver,
+                                peer_words)
 
 N = 20461
 
@@ -78,12 +79,56 @@ def test_peer_words_round_trip():
     out = []
     for word in peer_words(value):
         out += receiver.receive(word)
-    assert out == [("timestamp", value)]
-    assert receiver.receive(peer_words(None)[0]) == [("none", None)]
+    assert out == [("timestamp", value, MODE_A)]
+    assert receiver.receive(peer_words(None)[0]) == [("none", None, MODE_A)]
     assert receiver.receive(peer_words(value)[1]) == []
     assert receiver.receive(peer_words(value)[0]) == []
-    assert receiver.receive(peer_words(None)[0]) == [("none", None)]
+    assert receiver.receive(peer_words(None)[0]) == [("none", None, MODE_A)]
     assert receiver.errors == 2
+
+
+def test_peer_word_mode_bit():
+    value = 0x0A5A_0F0F_1234
+
+    # Set bit 29 in every word of mode B, and nothing else above bit 23
+    high, low = peer_words(value, MODE_B)
+    assert high == 0x6000_0000 | 0x0A5A0F and low == 0xA000_0000 | 0x0F1234
+    assert peer_words(None, MODE_B) == [0xE000_0000]
+    assert [w >> 24 for w in peer_words(value, MODE_A)] == [0x40, 0x80]
+
+    # Take the mode of a pair from its 2'b01 word alone
+    receiver = PeerReceiver()
+    assert receiver.receive(high) == []
+    assert receiver.receive(low & ~(1 << 29)) == [("timestamp", value, MODE_B)]
+    assert receiver.receive(peer_words(None, MODE_B)[0]) == [("none", None, MODE_B)]
+
+    # Drop and count a word with any of bits 28:24 set
+    for bit in range(24, 29):
+        assert receiver.receive(high | (1 << bit)) == []
+    assert receiver.errors == 5
+
+    # Report a lone 2'b01 word as no timestamp, in its own mode
+    assert receiver.receive(high) == []
+    assert [receiver.idle() for _ in range(4)] == [[], [], [], [("none", None, MODE_B)]]
+    assert receiver.receive(peer_words(value, MODE_A)[0]) == []
+    assert receiver.receive(0) == [("none", None, MODE_A)]
+    assert receiver.errors == 8
+    print("peer receiver errors:", receiver.errors)
+
+    # Leave sister words of the other mode unpaired and uncounted, then pair at once after a change
+    exchange = PeerExchange(MODE_B)
+    assert exchange.local_latest(100, 5000, 1, MODE_B) == []
+    assert exchange.sister_word(110, 5006, MODE_A) == []
+    assert exchange.sister_word(111, None, MODE_A) == []
+    assert exchange.sister_word(120, 5003, MODE_B) == [(1, 5003, 120)]
+    assert exchange.local_latest(200, 5100, 2, MODE_B) == []
+    assert exchange.set_mode(201, MODE_A) == []
+    assert exchange.sister_word(202, 4000, MODE_A) == []
+    assert exchange.local_latest(203, 4001, 3, MODE_A) == [(3, 4001, 203)]
+
+    # Drop the own word of the old mode after a change
+    assert exchange.local_latest(300, 6000, 0, MODE_B) == []
+    assert exchange.local is None
 
 
 def test_pairing_rules():

@@ -376,14 +376,14 @@ module held_reset_tb;
             timestamps_sent++;
             check_peer_word(1, timestamp);
             timestamp = timestamp + 48'd1;
-            queue_reply({2'b01, 6'd0, timestamp[47:24]}, $realtime + REPLY_NS);
-            queue_reply({2'b10, 6'd0, timestamp[23:0]}, $realtime + REPLY_NS);
+            queue_reply({2'b01, mode_b, 5'd0, timestamp[47:24]}, $realtime + REPLY_NS);
+            queue_reply({2'b10, mode_b, 5'd0, timestamp[23:0]}, $realtime + REPLY_NS);
           end
           high_pending = 0;
         end
         2'b11: begin
           check_peer_word(0, '0);
-          queue_reply({2'b11, 30'd0}, $realtime + REPLY_NS);
+          queue_reply({2'b11, mode_b, 29'd0}, $realtime + REPLY_NS);
           high_pending = 0;
         end
         default: high_pending = 0;
