@@ -682,7 +682,7 @@ are off the chains. In scan test:
   pin, with no hold check.
 - ``scan_enable`` also drives the test enable of every clock
   gate, so every gate passes its clock in shift, and the functional enable
-  decides in capture. Those 710 pins are inside the same 888.8 ps bound.
+  decides in capture. Those 708 pins are inside the same 888.8 ps bound.
 - Shift the clk_core chains on ``clk_scan`` and the others on their own
   clock ports.
 
