@@ -267,6 +267,15 @@ Runs
      - 0
      - 0 (router and deck)
      - 12,553.1
+   * - layout 1.3c (RTL 7a3bd84), from an empty folder, recorded run at 10983ff not finished
+     - :doc:`layout_1_3c`
+     - routed, ECO (11 swaps), views; project checks pass
+     - +7.0 (flow's final report, mode_a)
+     - 0
+     - +1.9 (flow's final report)
+     - 0
+     - 0 (router)
+     - 
 
 Empty cells were not measured at that stage: there is no global route, so no
 overflow, and no detailed route, so no DRC count.
