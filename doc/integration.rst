@@ -125,8 +125,9 @@ Follow these steps to move between mode A and mode B:
    the overhead blocks of one position still leaves the first new position
    aligned (7.17 us with the first mode B overhead blocks 6.8 us after the
    switch), and so does a first new position that comes soon after the
-   switch (0.24 us with the first mode A overhead blocks 62 to 71 ns after
-   it).
+   switch (0.14 us with the first new overhead blocks on the first edge of
+   the new PLL). Overhead blocks that the outgoing PLL takes after the change
+   count as blocks of the old mode.
 
 ``RELEASE_DELAY`` depends on the mode (see `Release delay`_). Up to a link of
 about 85 ns the mode B value also serves mode A, so one value can stay
@@ -292,29 +293,29 @@ therefore fit in what the transmitter leaves of the window.
 
 .. Begin of the peer link table that scripts/clock_insertion.tcl writes
 
-.. list-table:: Peer link timing at the block's pins, layout 1.3b of runs/layout_1_3b.rst, flow 0bb9f6e, worse of mode_a and mode_b
+.. list-table:: Peer link timing at the block's pins, layout 1.3c of runs/layout_1_3c.rst, flow 7a3bd84, worse of mode_a and mode_b
    :header-rows: 1
 
    * - Figure
      - Value (ps)
      - From
    * - earliest data change after the ``clk_ptx`` edge
-     - 89.5
+     - 92.0
      - output hold slack at FF
    * - latest data change after the ``clk_ptx`` edge
-     - 389.8
-     - 1,280 ps less the output setup slack of 890.2 ps at SS
+     - 397.9
+     - 1,280 ps less the output setup slack of 882.1 ps at SS
    * - data may lag the forwarded clock by up to
-     - 890.2
+     - 882.1
      - the same setup slack
    * - data may lead the forwarded clock by up to
-     - 89.5
+     - 92.0
      - the same hold slack
    * - receiver setup slack beyond the window
-     - 1620.9
+     - 1635.0
      - input setup slack at SS
    * - receiver hold slack beyond the window
-     - 19.6
+     - 17.1
      - input hold slack at FF
 
 .. End of the peer link table that scripts/clock_insertion.tcl writes
@@ -413,7 +414,7 @@ SRAM clock pins
 
 .. Begin of the insertion tables that scripts/clock_insertion.tcl writes
 
-.. list-table:: clk_core insertion delay, rising edge, layout 1.3b of runs/layout_1_3b.rst, flow 0bb9f6e
+.. list-table:: clk_core insertion delay, rising edge, layout 1.3c of runs/layout_1_3c.rst, flow 7a3bd84
    :header-rows: 1
 
    * - Mode (clock port)
@@ -425,48 +426,48 @@ SRAM clock pins
      - SRAM clock pins (ps)
    * - ``mode_a`` (``clk_pll_a``)
      - SS
-     - 217.8 to 301.5
-     - 206.9 to 316.6
-     - 288.2
-     - 262.5
-     - 206.9 to 256.1
+     - 226.0 to 312.2
+     - 214.7 to 327.8
+     - 298.4
+     - 271.4
+     - 214.7 to 268.9
    * - ``mode_a`` (``clk_pll_a``)
      - FF
-     - 140.6 to 201.1
-     - 133.5 to 211.1
-     - 189.5
-     - 174.3
-     - 133.5 to 166.5
+     - 144.7 to 203.2
+     - 137.4 to 213.4
+     - 193.4
+     - 177.7
+     - 137.4 to 172.4
    * - ``mode_b`` (``clk_pll_b``)
      - SS
-     - 218.7 to 304.1
-     - 207.7 to 319.3
-     - 291.0
-     - 264.3
-     - 207.7 to 258.9
+     - 221.6 to 312.1
+     - 210.5 to 327.7
+     - 298.3
+     - 269.2
+     - 210.5 to 268.8
    * - ``mode_b`` (``clk_pll_b``)
      - FF
-     - 140.1 to 201.7
-     - 133.1 to 211.8
-     - 190.1
-     - 174.4
-     - 133.1 to 167.2
+     - 142.5 to 203.0
+     - 135.4 to 213.1
+     - 193.2
+     - 176.6
+     - 135.4 to 172.2
    * - ``shift`` (``clk_scan``)
      - SS
-     - 194.5 to 273.7
-     - 184.8 to 287.3
-     - 259.0
-     - 236.9
-     - 184.8 to 226.9
+     - 200.1 to 281.9
+     - 190.1 to 296.0
+     - 266.6
+     - 243.3
+     - 190.1 to 237.2
    * - ``shift`` (``clk_scan``)
      - FF
-     - 127.1 to 185.9
-     - 120.7 to 195.2
-     - 173.6
-     - 160.0
-     - 120.7 to 150.6
+     - 130.2 to 187.2
+     - 123.7 to 196.5
+     - 176.6
+     - 162.5
+     - 123.7 to 155.5
 
-.. list-table:: Insertion delay of the other clocks, rising edge, mode_a, layout 1.3b of runs/layout_1_3b.rst, flow 0bb9f6e
+.. list-table:: Insertion delay of the other clocks, rising edge, mode_a, layout 1.3c of runs/layout_1_3c.rst, flow 7a3bd84
    :header-rows: 1
 
    * - Clock port
@@ -476,43 +477,43 @@ SRAM clock pins
      - Budget reference (ps)
    * - ``clk_tod``
      - SS
-     - 94.6 to 134.9
-     - 89.9 to 141.6
-     - 114.7
+     - 110.9 to 141.9
+     - 105.4 to 149.0
+     - 125.9
    * - ``clk_tod``
      - FF
-     - 65.0 to 93.6
-     - 61.8 to 98.3
-     - 80.8
+     - 76.6 to 98.9
+     - 72.7 to 103.8
+     - 87.3
    * - ``clk_prx``
      - SS
-     - 56.8 to 88.2
-     - 54.0 to 92.6
-     - 76.3
+     - 58.9 to 87.3
+     - 56.0 to 91.6
+     - 76.9
    * - ``clk_prx``
      - FF
-     - 39.3 to 59.6
-     - 37.3 to 62.6
-     - 51.5
+     - 41.0 to 59.1
+     - 38.9 to 62.0
+     - 51.8
    * - ``pclk``
      - SS
-     - 80.9 to 110.9
-     - 76.8 to 116.4
-     - 97.1
+     - 82.9 to 116.1
+     - 78.7 to 122.0
+     - 100.3
    * - ``pclk``
      - FF
-     - 55.7 to 76.4
-     - 52.9 to 80.3
-     - 66.9
+     - 58.7 to 83.0
+     - 55.8 to 87.2
+     - 70.0
    * - ``clk_ptx`` (output, from ``clk_tod``)
      - SS
-     - 117.3 rising, 130.1 falling, with 4 fF
-     - 109.8 to 123.6 at the port driver
+     - 115.5 rising, 128.2 falling, with 4 fF
+     - 108.1 to 121.7 at the port driver
      -
    * - ``clk_ptx`` (output, from ``clk_tod``)
      - FF
-     - 71.0 rising, 75.3 falling, with 4 fF
-     - 66.2 to 74.5 at the port driver
+     - 69.8 rising, 73.9 falling, with 4 fF
+     - 65.0 to 73.3 at the port driver
      -
 
 .. End of the insertion tables that scripts/clock_insertion.tcl writes
@@ -582,7 +583,7 @@ is not sign-off's own extraction:
 
 .. Begin of the hold table that scripts/clock_insertion.tcl writes
 
-.. list-table:: Hold endpoints under 6 ps of slack, layout 1.3b of runs/layout_1_3b.rst, flow 0bb9f6e
+.. list-table:: Hold endpoints under 6 ps of slack, layout 1.3c of runs/layout_1_3c.rst, flow 7a3bd84
    :header-rows: 1
 
    * - Mode and corner
@@ -591,35 +592,35 @@ is not sign-off's own extraction:
      - Of them between registers
      - Worst between registers (ps)
    * - ``mode_a`` SS
-     - 17.78
+     - 25.03
      - 0
      - 0
      - none
    * - ``mode_a`` FF
-     - 2.29
-     - 7
+     - 1.92
      - 5
-     - 3.7
+     - 5
+     - 1.92
    * - ``mode_b`` SS
-     - 17.78
+     - 23.67
      - 0
      - 0
      - none
    * - ``mode_b`` FF
-     - 2.29
-     - 7
+     - 1.92
      - 5
-     - 3.7
+     - 5
+     - 1.92
    * - ``shift`` SS
-     - 17.78
+     - 25.03
      - 0
      - 0
      - none
    * - ``shift`` FF
-     - 2.29
-     - 6
+     - 1.92
      - 5
-     - 3.7
+     - 5
+     - 1.92
 
 .. End of the hold table that scripts/clock_insertion.tcl writes
 

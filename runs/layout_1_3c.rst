@@ -164,10 +164,15 @@ Sign-off
 ``signoff run --record -j 10`` at 10983ff started at 08:26. At the commit
 that adds this record it had passed lock, rebuilt, size, structure, design,
 crossings (30 of 30, the shift-only crossing of the B enable into the PLL
-mark taken as other on its reason), grid, lvs and equiv; slack, power, ir,
+mark taken as other on its reason), grid, lvs, equiv and placement; slack, power, ir,
 drc, bench, coverage, gatesim, mutants and the other checks had not
 finished, so the layout has no verdict and ``runs/signoff.csv`` was not
 rewritten.
+
+``make clock-insertion LAYOUT="layout 1.3c of runs/layout_1_3c.rst, flow
+7a3bd84"`` rewrote the tables of the integration notes: peer link output
+setup 882.1 ps (SS), output hold 92.0 ps (FF), input setup 1,635.0 ps (SS),
+input hold 17.1 ps (FF).
 
 Netlist runs
 ------------
