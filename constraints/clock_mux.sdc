@@ -18,10 +18,15 @@ set_max_delay 888.8 -ignore_clock_latency \
 set_false_path -hold \
   -from [get_pins u_clock_reset.u_enable_b/CLK] -to [get_pins u_clock_reset.u_other_a_meta/D]
 
-# Leave the PLL mark of each core edge untimed in scan test
+# Bound the PLL mark of each core edge in scan test
 # In mode B the mark samples the B enable half a clk_core period after that
-# enable changes, and in mode A the enable is held at 0. In shift the core
-# runs from clk_scan, which has no phase relation to PLL B.
+# enable changes, a path inside clk_core, and in mode A the enable is held
+# at 0. In shift the core runs from clk_scan, which has no phase relation to
+# PLL B, so the path is bounded like the enable handshake and has no hold
+# relation there.
 if {$mode eq "shift"} {
-  set_false_path -from [get_pins u_clock_reset.u_enable_b/CLK] -to [get_pins u_clock_reset.edge_from_b*/D]
+  set_max_delay 888.8 -ignore_clock_latency \
+    -from [get_pins u_clock_reset.u_enable_b/CLK] -to [get_pins u_clock_reset.edge_from_b*/D]
+  set_false_path -hold \
+    -from [get_pins u_clock_reset.u_enable_b/CLK] -to [get_pins u_clock_reset.edge_from_b*/D]
 }
