@@ -173,6 +173,66 @@ for {set round 0} {$round < ($mode eq "mode_a" ? 4 : 0)} {incr round} {
 }
 puts "eco: $swapped_total threshold voltage swaps for setup"
 
+# Mend slew misses by a faster threshold voltage on the driving cell
+# A pin over its slew limit on the extracted wires sits on a net whose driver
+# is too weak for the load. The same cell at a faster threshold voltage
+# drives harder with the same footprint and pins, so the swap needs no
+# routing. Only a driver with 20 ps of hold slack or more is made faster,
+# one step a round. The limits are Liberty's, so every mode mends them.
+proc slew_violator_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 1} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+set swapped_total 0
+for {set round 0} {$round < 3} {incr round} {
+  set pins [slew_violator_pins]
+  if {![llength $pins]} {
+    break
+  }
+  set swapped {}
+  foreach pin $pins {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[dict exists $swapped [$inst getName]]} {
+      continue
+    }
+    set faster [faster_master [[$inst getMaster] getName]]
+    if {$faster eq "" || [[ord::get_db] findMaster $faster] eq "NULL" || [get_property $driver slack_min] < 20.0} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $faster]
+    dict set swapped [$inst getName] $faster
+    dict set swapped_masters [$inst getName] $faster
+  }
+  puts "eco: $mode slew round $round, [llength $pins] pins over the limit, [dict size $swapped] drivers made faster"
+  incr swapped_total [dict size $swapped]
+  if {![dict size $swapped]} {
+    break
+  }
+}
+puts "eco: $swapped_total threshold voltage swaps for slew"
+
+# Time the whole design again before the figures
+# After swaps made between slew reports, the timer's incremental worst slack
+# read -497.6 ps in shift on a layout whose paths all met (report_checks and
+# a fresh session gave +58.7 ps), so the figures below follow a full update.
+sta::find_timing -full_update
+
 # Report what is left and write the swaps for the finishing stage
 # Extraction reorders the routed wires in the database, and a DEF written
 # from such a database streamed a GDS without some M2 ends, with thousands
