@@ -2740,6 +2740,9 @@ set_max_delay -ignore_clock_latency\
     -to [get_pins {u_clock_reset.u_other_b_meta/D}] 888.8000
 set_max_delay -ignore_clock_latency\
     -from [get_pins {u_clock_reset.u_enable_b/CLK}]\
+    -to [get_pins {u_clock_reset.edge_from_b/D}] 888.8000
+set_max_delay -ignore_clock_latency\
+    -from [get_pins {u_clock_reset.u_enable_b/CLK}]\
     -to [get_pins {u_clock_reset.u_other_a_meta/D}] 888.8000
 set_max_delay -ignore_clock_latency\
     -from [list [get_ports {presetn}]\
@@ -2767,7 +2770,8 @@ set_false_path -hold\
     -to [get_pins {u_clock_reset.u_other_b_meta/D}]
 set_false_path -hold\
     -from [get_pins {u_clock_reset.u_enable_b/CLK}]\
-    -to [get_pins {u_clock_reset.u_other_a_meta/D}]
+    -to [list [get_pins {u_clock_reset.edge_from_b/D}]\
+           [get_pins {u_clock_reset.u_other_a_meta/D}]]
 set_false_path -hold\
     -from [list [get_ports {presetn}]\
            [get_ports {rate_sel}]\
@@ -2775,9 +2779,6 @@ set_false_path -hold\
            [get_ports {rst_prx_n}]\
            [get_ports {rst_tod_n}]\
            [get_ports {scan_enable}]]
-set_false_path\
-    -from [get_pins {u_clock_reset.u_enable_b/CLK}]\
-    -to [get_pins {u_clock_reset.edge_from_b/D}]
 ###############################################################################
 # Environment
 ###############################################################################
