@@ -453,7 +453,7 @@ by their arrival time alone. Layout 1.3b carries the fix below.
 
 The lanes and the controller of DR-34 learned of a rate change only from
 ``rate_sel`` synchronized into clk_core, and the sister's words were still
-told apart by time. Layout 1.3c carries the fixes below.
+told apart by time. Layouts 1.3c and 1.3d carry the fixes below.
 
 .. list-table::
    :header-rows: 1

@@ -293,7 +293,7 @@ therefore fit in what the transmitter leaves of the window.
 
 .. Begin of the peer link table that scripts/clock_insertion.tcl writes
 
-.. list-table:: Peer link timing at the block's pins, layout 1.3c of runs/layout_1_3c.rst, flow 7a3bd84, worse of mode_a and mode_b
+.. list-table:: Peer link timing at the block's pins, layout 1.3d of runs/layout_1_3d.rst, flow 1ccaf82, worse of mode_a and mode_b
    :header-rows: 1
 
    * - Figure
@@ -414,7 +414,7 @@ SRAM clock pins
 
 .. Begin of the insertion tables that scripts/clock_insertion.tcl writes
 
-.. list-table:: clk_core insertion delay, rising edge, layout 1.3c of runs/layout_1_3c.rst, flow 7a3bd84
+.. list-table:: clk_core insertion delay, rising edge, layout 1.3d of runs/layout_1_3d.rst, flow 1ccaf82
    :header-rows: 1
 
    * - Mode (clock port)
@@ -467,7 +467,7 @@ SRAM clock pins
      - 162.5
      - 123.7 to 155.5
 
-.. list-table:: Insertion delay of the other clocks, rising edge, mode_a, layout 1.3c of runs/layout_1_3c.rst, flow 7a3bd84
+.. list-table:: Insertion delay of the other clocks, rising edge, mode_a, layout 1.3d of runs/layout_1_3d.rst, flow 1ccaf82
    :header-rows: 1
 
    * - Clock port
@@ -583,7 +583,7 @@ is not sign-off's own extraction:
 
 .. Begin of the hold table that scripts/clock_insertion.tcl writes
 
-.. list-table:: Hold endpoints under 6 ps of slack, layout 1.3c of runs/layout_1_3c.rst, flow 7a3bd84
+.. list-table:: Hold endpoints under 6 ps of slack, layout 1.3d of runs/layout_1_3d.rst, flow 1ccaf82
    :header-rows: 1
 
    * - Mode and corner

@@ -267,7 +267,8 @@ Runs
      - 0
      - 0 (router and deck)
      - 12,553.1
-   * - layout 1.3c (RTL 7a3bd84), from an empty folder, recorded run at 10983ff not finished
+   * - layout 1.3c (RTL 7a3bd84), from an empty folder, recorded run at 10983ff not finished;
+       not signed off (shift constraint, 7 pins 1 ps over the slew limit)
      - :doc:`layout_1_3c`
      - routed, ECO (11 swaps), views; project checks pass
      - +7.0 (flow's final report, mode_a)
@@ -276,6 +277,15 @@ Runs
      - 0
      - 0 (router)
      - 
+   * - layout 1.3d (RTL 7a3bd84, flow 1ccaf82), from global placement, recorded run at 0e011f1
+     - :doc:`layout_1_3d`
+     - routed, ECO (11 setup swaps, 1 slew swap), views; SIGNOFF PASS, project checks pass
+     - +7.0 (sign-off, mode_a; +58.7 in shift)
+     - 0
+     - +1.9 (FF, sign-off)
+     - 0
+     - 0 (router and deck)
+     - 12,529.3
 
 Empty cells were not measured at that stage: there is no global route, so no
 overflow, and no detailed route, so no DRC count.

@@ -174,6 +174,31 @@ rewritten.
 setup 882.1 ps (SS), output hold 92.0 ps (FF), input setup 1,635.0 ps (SS),
 input hold 17.1 ps (FF).
 
+Layout checks at a586a27
+------------------------
+
+The recorded run above was stopped unfinished. In the next session the
+project's CI on be97506 failed the ``constrained`` item of ``signoff run
+--early``: the shift constraints made the B enable's path into the PLL mark
+a false path, which leaves the clk_pll_b to clk_core crossing with no
+bound. With that path bounded by ``set_max_delay`` (a586a27), ``signoff run
+--only lock,macros,routing,antenna,power,ir,drc,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions -j 6``
+on layout 1.3c's build passed every one of those checks but ``electrical``::
+
+   FAIL  electrical   16 of 19 items passed, 2130 s
+           fail slew/mode_a/SS: 7 pins over; worst _072789_/A 0.321 ns (at most 0.32), _072782_/A 0.321 ns (at most 0.32)
+   PASS  slack        75 of 75 items passed, 2134 s
+   PASS  power        8 of 8 items passed, 2163 s
+   PASS  ir           2 of 2 items passed, 2760 s
+   PASS  drc          3 of 3 items passed, 3428 s
+   figures: power_mw=101.23 setup_slack_ns=0.007017 hold_slack_ns=0.001925
+
+The 7 pins are the loads of ``net6817``, a ``BUFx2`` fan-out buffer with 46
+loads, which the ECO stage's own report had listed at 320.61 to 321.01 ps
+and left. Layout 1.3c is therefore not signed off; layout 1.3d
+(``runs/layout_1_3d.rst``) is the same layout with the constraint bounded
+and the slew mended by the ECO stage.
+
 Netlist runs
 ------------
 
